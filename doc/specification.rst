@@ -1,0 +1,196 @@
+Pricing engine specification
+============================
+
+The pricing engine turns bond quote requests into clean prices. A request names
+a bond in a 1,024-entry terms table and gives either a yield or a spread to one
+of 128 benchmarks. The engine discounts the bond's cash flows by Horner's rule
+in pricing lanes, one step per lane per cycle, and returns a 128-bit quote
+record. Benchmark price ticks are solved for yield by Newton's method on the
+same lanes, and the result replaces the benchmark yield. A register ring on its
+own clock loads the tables and reads status.
+
+The engine is one flat hard macro, ``pricing_engine``, on ASAP7. The responder
+carries four of them, one per desk segment, on one register ring. This
+specification has four chapters besides this one:
+
+- Interface: ports, records, the ring, counters, resets and the order of events
+  on shared resources. It is enough to verify the engine from its ports.
+- Arithmetic: every number, bit for bit. The reference model follows it.
+- Units: the hierarchy and the ports between units.
+- Integration notes: what chip integration needs to place the macro.
+
+Operation
+---------
+
+A request flows west to east. Intake registers the request port next to the
+pins, reads the bond's terms in the next cycle and forms a 128-bit queued record
+from the request and the terms. The record waits in the 256-entry request store.
+The dispatcher pops it, reads the benchmark yield for a spread request, and
+forms the yield, the discount factor of one period, the simple-interest factor
+of the first period and the accrued interest, with the reciprocal and accrual
+units. It reserves an entry in the quote output and keeps the context prepared
+for a lane.
+
+Each lane has four slots. A slot holds one request and advances it by one step
+every four cycles, which is the depth of the loop through the 40 x 32
+multiply-add, its rounding and saturation. The four slots interleave, so a lane
+retires one step per cycle. A request of ``N`` coupons takes ``N + 3`` steps:
+``N`` Horner steps, the first-period discount, the accrued-interest subtraction
+and the hand-off to the quote output. Quotes leave in completion order and carry
+the request's tag.
+
+A tick is queued in the tick solver. The solver reads the benchmark entry and
+the benchmark bond's terms, and runs four Newton iterations. Each iteration
+evaluates the price sum and its derivative in four half-passes, in two held
+slots of each of lanes 0 and 1, joins the halves and updates the yield. The
+solver writes the new yield back unless a ring write to that benchmark arrived
+meanwhile.
+
+Throughput and lane count
+-------------------------
+
+A twenty-coupon request holds a slot for 23 steps, or 92 cycles. With ``LANES``
+lanes of four slots, a stream of such requests is served at ``23 / LANES``
+cycles a quote: 11.5 with two lanes, against the goal of 12, and 23 with one.
+``LANES`` is therefore 2 or 3. Two is the planned value, and the first
+synthesis count decides between 2 and 3 (see the run records).
+
+A tick solve of a 64-period benchmark runs four iterations of about
+``4 (N/2 + 2) + 28`` cycles, about 660 cycles, inside the 1,024 cycles between
+ticks. While a tick is queued or solved, four slots are held for it, and the
+request rate falls to that of the remaining slots.
+
+Clocking
+--------
+
+=============  ========  ==========================================================
+clock          period    what it clocks
+=============  ========  ==========================================================
+``clk``        970 ps    everything but the ring node, SRAMs included
+``ring_clk``   10 ns     the ring node and its synchronizers, asynchronous to ``clk``
+=============  ========  ==========================================================
+
+``clk`` enters at the middle of the west edge. The SRAM clock pins join the
+register tree of ``clk`` rather than a tree of their own, so that read data and
+the read registers share one insertion delay. ``ring_clk`` enters at the south
+edge.
+
+Every register bank with a load enable is clocked through a ``clock_gate``
+wrapper, whose test input is ``scan_en``. A gate is enabled in its domain's
+reset, because the synchronous reset acts only on a clock edge. Valid, busy and
+count flops are never gated.
+
+The crossings between the two clocks are toggle handshakes through two-flop
+synchronizers, with the data held stable in registers while the toggle is
+pending, and the reset states of both domains. The constraints bound every
+crossing path to one main clock period.
+
+Modes
+-----
+
+=========  ==========================================================================
+mode       setting
+=========  ==========================================================================
+``func``   ``clk`` at 970 ps, ``ring_clk`` at 10 ns, ``scan_en`` at 0
+``shift``  both clocks at 10 ns, ``scan_en`` at 1, 16 chains from ``scan_in`` to ``scan_out``
+=========  ==========================================================================
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the registers, so the clock
+tree's insertion delay is outside them. Registers on port paths must lie within
+30 ps of that mean.
+
+=================  =========  ======================================================
+port               outside    what is left inside the 970 ps period
+=================  =========  ======================================================
+``req_*`` in       630 ps     310 ps after 30 ps uncertainty, for the wire and setup
+``req_ready`` out  630 ps     310 ps for clock-to-output, an output buffer and wire
+``tick_*`` in      440 ps     500 ps to the first flop
+``quote_*`` out    480 ps     460 ps for clock-to-output and the channel wire
+``quote_ready``    430 ps     510 ps to its first flop
+``ring_*``         4 ns       of the 10 ns ring period
+=================  =========  ======================================================
+
+The request port's 310 ps hold no logic: request flops and the ``req_ready``
+flop sit at the west pins. Timing closes at the SS corner (0.63 V, 100 C) with
+5% on-chip variation on cells and wires, and hold closes at SS and FF. Clock
+uncertainty is 30 ps for setup and 8 ps for hold.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as wide as it is tall. Its core area is the
+macro area plus the scan-inserted standard-cell area, divided by the starting
+utilization of 0.54. The outline is fixed at RTL freeze, and the run records
+give the figures it was derived from.
+
+=====================  ======  ==============  ===========
+macro                  count   size (um)       area (um2)
+=====================  ======  ==============  ===========
+``fakeram_256x128``    4       16.72 x 84.0    5,617.9
+``fakeram_256x64``     2       16.72 x 42.0    1,404.5
+``fakeram7_128x64``    1       16.72 x 21.6    361.2
+total                  7                       7,383.6
+=====================  ======  ==============  ===========
+
+With about 7,300 um2 of cells the core is about 195 by 139 um.
+
+::
+
+        +-----------------------------------------------------+----------+
+        |      T0  ch1  T1 T2  ch2  T3 S0  ch3                |          |
+ west   |     (MY)     (R0)(MY)    (R0)(MY)                   |  lane 0  |  east
+ req_*  | intake                       S1                     |          | quote_*
+ clk    |                             (MY)                    +----------+
+ tick_* |                                                     |          |
+        | tick solver   B   dispatcher, reciprocal, accrual   |  lane 1  |
+        |                   control registers                 |          |
+        +-----------------------------------------------------+----------+
+ south              ring_*, ring node, scan_*
+
+The macros stand in one row against the north edge in data-flow order, from
+about 20 um east of the west edge: the four terms banks T0 to T3, then the store
+column S0 over S1. Each column is 16.72 um wide and 84 um tall. ASAP7 fakeram
+pins are all on one vertical edge, on M4, so the macros face each other in pairs
+across 12 um channels, and a mirrored macro (MY) has its pins on the east side.
+The row ends about 140 um from the west edge (20 + 5 x 16.72 + 3 x 12 =
+139.6 um). Read registers and the hold buffers of the macro inputs sit in the
+channels, and soft blockages keep other cells out of the channels' mouths. The
+benchmark macro B stands on the south edge beside the tick solver. The lanes
+take the east end of the die, one above the other, next to the quote pins.
+
+The west edge carries 229 pins and the east 130, on M4 and M6. The south edge
+carries the ring and scan pins on M5 and M7.
+
+Power
+-----
+
+Rails are on M1 and M2 and straps on M5 and M6, as in the kit's grid, with a
+mesh on M8 and M9 whose M9 straps are the block's supply pins. M5 straps cross
+each macro to reach its M4 supply pins. M8 and M9 carry no signal, so signals
+route on M1 to M7.
+
+Static IR drop must stay within 2% of the supply on each rail, with 2.5 mW per
+``fakeram_256x128`` and 1.5 mW per other macro added to the workload's power.
+The engine is a flat macro in a larger chip, so the 2% is the engine's own share
+of the chip's drop budget, measured from its M9 pins.
+
+Scan
+----
+
+Every flop is a scan flop in one of 16 chains whose lengths differ by at most
+one. The chain that holds the ring domain's flops crosses to the main domain
+once, through a lockup latch. No chain ends on a synchronizer's first stage. The
+scan ports stand in the RTL with the outputs tied low, and the flow swaps and
+stitches the flops.
+
+Threshold voltages
+------------------
+
+Once timing closes, leakage is recovered on the closed database by swapping
+cells between threshold flavors, to at most 35% SLVT and at least 30% RVT of the
+cells, with LVT unrestricted. The recovered database must still meet every
+timing target at both corners. The lane loop and the reciprocal passes are where
+SLVT will concentrate.
