@@ -66,7 +66,8 @@ such that ``1 / X`` is close to ``r * 2^(-36-p)``.
    ``r = rne(r1 * t2, 24)``.
 
 ``e1`` and ``e2`` are always positive. ``r`` has at most 37 bits, and its value
-``r * 2^-36`` lies close to ``2^31 / m``.
+``r * 2^-36`` lies close to ``2^31 / m``. Over every mantissa, ``r`` differs
+from ``2^67 / m`` by less than 2.92 (the worst case is ``m = 0x8280B000``).
 
 Request pricing
 ---------------
@@ -103,7 +104,8 @@ the lanes. Otherwise the request takes ``N + 3`` lane steps:
 The quote output then forms the quote:
 
 - ``PRICE_RANGE`` when the overflow flag is set, when ``clean < 0``, or when
-  ``rne(clean, 8) >= 2^32``.
+  ``rne(clean, 8) >= 2^32``. Because ``s < 2^32``, the discount step leaves at
+  most ``2^40 - 257``, so the last case cannot arise from a lane result.
 - ``PRICED`` otherwise, with price ``rne(clean, 8)``.
 - The accrued field is ``min(rne(ai, 8), 2^32 - 1)`` for ``PRICED`` and
   ``PRICE_RANGE`` quotes, and zero otherwise.
@@ -149,7 +151,8 @@ benchmark bond) and that bond's terms.
 5. Four iterations, each of which:
 
    a. forms ``x``, ``u``, ``v`` and ``s`` from ``y`` as in request pricing,
-      steps 6 and 7 (the clamp keeps them in range);
+      steps 6 and 7. The clamp keeps them in range while the period reciprocal
+      matches the length, and a ``v`` or ``s`` out of range fails the tick;
    b. runs four passes in the lanes, all with ``mult = v``:
 
       ======  ==================  ========================  ===============  =============  ======  =====
@@ -163,8 +166,8 @@ benchmark bond) and that bond's terms.
 
       ``R0`` is ``R`` when ``N = 1`` and 0 otherwise. Pass 2 has
       ``first = rne(n2 * c + E2, 12)`` and ``A = (n2 - 1) * c``, where ``E2``
-      is ``(N - 1) * R`` when ``N = 2`` and 0 otherwise. Pass 3 has
-      ``first = rne((N - 1) * c + (N - 1) * R, 12)`` and
+      is ``(N - 1) * R`` when ``N`` is 2 or 3 (pass 3 then has no steps) and 0
+      otherwise. Pass 3 has ``first = rne((N - 1) * c + (N - 1) * R, 12)`` and
       ``A = (N - 2) * c``. The derivative passes give the sum of
       ``(j + 1) * c * v^j`` over the powers ``j`` of their half, plus
       ``(N - 1) * R * v^(N-2)``, scaled by 2^-12;
@@ -191,8 +194,8 @@ benchmark bond) and that bond's terms.
       and so does ``y + delta`` before the clamp. ``Q = 0`` fails the tick.
 
 6. The tick fails when any pass or join of any iteration saturated, or when the
-   clamp changed the value of the fourth update. A failed tick writes nothing
-   and is counted.
+   fourth update saturated or was changed by the clamp. A failed tick writes
+   nothing and is counted.
 7. Otherwise the solver writes the fourth iterate and the benchmark bond back to
    the entry, unless the tick was cancelled by a ring write to that entry.
 
