@@ -536,9 +536,9 @@ subtracts ``ai`` as its complement plus a carry-in. ``A_1`` is loaded as
 the addend are signed, and ``A_j`` must stay within 48-bit two's complement,
 which every context that the dispatcher and the solver form does. A sum
 below zero in any step but the accrued step is not saturated and keeps its
-low 40 bits, as in the arithmetic of the reference model. A request with
-``N = 0``, which the dispatcher never loads, runs the clearing step and the two
-tail steps.
+low 40 bits, as the reference model does. A context with no steps hands off a
+zero result after its clearing step. This holds for a request too, but the
+dispatcher never loads a request with ``N = 0``.
 
 Pipeline and registers
 ~~~~~~~~~~~~~~~~~~~~~~
