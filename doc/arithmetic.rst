@@ -8,19 +8,19 @@ All values are integers in units of a stated power of two (the *raw* value).
 Formats
 -------
 
-============================  ========  =============================================
-quantity                      bits      raw unit and range
-============================  ========  =============================================
-yield, spread                 36 signed 2^-32, so -8.0 <= y < 8.0
-annual coupon (terms)         24        2^-16 per 100 par, so below 256
-coupon per period ``c``       40        2^-32 (8.32)
-price, accumulator            40        2^-32 (8.32), saturating at 2^40 - 1
-discount factor ``v``, ``s``  32        2^-32, and must lie in (0, 1)
-accrued fraction ``a``        32        2^-32, below 1
-remaining fraction ``w``      33        2^-32, in (0, 1]
-rate per period ``x``, ``u``  37        2^-34
-quote price and accrued       32        2^-24 (8.24)
-============================  ========  =============================================
+============================  =========  =============================================
+quantity                      bits       raw unit and range
+============================  =========  =============================================
+yield, spread                 36 signed  2^-32, so -8.0 <= y < 8.0
+annual coupon (terms)         24         2^-16 per 100 par, so below 256
+coupon per period ``c``       40         2^-32 (8.32)
+price, accumulator            40         2^-32 (8.32), saturating at 2^40 - 1
+discount factor ``v``, ``s``  32         2^-32, and must lie in (0, 1)
+accrued fraction ``a``        32         2^-32, below 1
+remaining fraction ``w``      33         2^-32, in (0, 1]
+rate per period ``x``, ``u``  37         2^-34
+quote price and accrued       32         2^-24 (8.24)
+============================  =========  =============================================
 
 The redemption is ``R = 100 * 2^32``. The frequency code selects ``f`` and a
 constant ``G``, close to 2^36 / f:
@@ -155,14 +155,14 @@ benchmark bond) and that bond's terms.
       matches the length, and a ``v`` or ``s`` out of range fails the tick;
    b. runs four passes in the lanes, all with ``mult = v``:
 
-      ======  ==================  ========================  ===============  =============  ======  =====
-      pass    sum                 n                         first            A              dec     scale
-      ======  ==================  ========================  ===============  =============  ======  =====
-      0       price, low half     ``m``                     ``c + R0``       ``c``          0       0
-      1       price, high half    ``N - m``                 ``c + R``        ``c``          0       0
-      2       derivative, low     ``n2 = min(m, N - 1)``    see below        see below      ``c``   1
-      3       derivative, high    ``n3 = max(N - 1 - m, 0)`` see below       see below      ``c``   1
-      ======  ==================  ========================  ===============  =============  ======  =====
+      ======  ==================  ==========================  ===============  =============  ======  =====
+      pass    sum                 n                           first            A              dec     scale
+      ======  ==================  ==========================  ===============  =============  ======  =====
+      0       price, low half     ``m``                       ``c + R0``       ``c``          0       0
+      1       price, high half    ``N - m``                   ``c + R``        ``c``          0       0
+      2       derivative, low     ``n2 = min(m, N - 1)``      see below        see below      ``c``   1
+      3       derivative, high    ``n3 = max(N - 1 - m, 0)``  see below        see below      ``c``   1
+      ======  ==================  ==========================  ===============  =============  ======  =====
 
       ``R0`` is ``R`` when ``N = 1`` and 0 otherwise. Pass 2 has
       ``first = rne(n2 * c + E2, 12)`` and ``A = (n2 - 1) * c``, where ``E2``

@@ -9,29 +9,29 @@ clock ``ring_clk``, and the scan ports are on the south edge.
 Ports
 -----
 
-=================  ====  =====  =====  ========  ==================================
-port               dir   width  edge   clock     use
-=================  ====  =====  =====  ========  ==================================
-``clk``            in    1      west             main clock, 970 ps
-``rst_n``          in    1      west             main reset, active low, asynchronous
-``req_valid``      in    1      west   clk       request valid
-``req_data``       in    128    west   clk       request record
-``req_ready``      out   1      west   clk       request ready, driven from a flop
-``tick_valid``     in    1      west   clk       tick valid, no back-pressure
-``tick_data``      in    96     west   clk       tick record
-``quote_valid``    out   1      east   clk       quote valid
-``quote_data``     out   128    east   clk       quote record
-``quote_ready``    in    1      east   clk       quote ready
-``ring_clk``       in    1      south            ring clock, 10 ns
-``ring_rst_n``     in    1      south            ring reset, active low, asynchronous
-``ring_in_valid``  in    1      south  ring_clk  ring word valid
-``ring_in_data``   in    32     south  ring_clk  ring word
-``ring_out_valid`` out   1      south  ring_clk  ring word valid
-``ring_out_data``  out   32     south  ring_clk  ring word
-``scan_en``        in    1      south            scan enable, 0 in functional mode
-``scan_in``        in    16     south            scan chain inputs
-``scan_out``       out   16     south            scan chain outputs
-=================  ====  =====  =====  ========  ==================================
+==================  ====  =====  =====  ========  ==================================
+port                dir   width  edge   clock     use
+==================  ====  =====  =====  ========  ==================================
+``clk``             in    1      west             main clock, 970 ps
+``rst_n``           in    1      west             main reset, active low, asynchronous
+``req_valid``       in    1      west   clk       request valid
+``req_data``        in    128    west   clk       request record
+``req_ready``       out   1      west   clk       request ready, driven from a flop
+``tick_valid``      in    1      west   clk       tick valid, no back-pressure
+``tick_data``       in    96     west   clk       tick record
+``quote_valid``     out   1      east   clk       quote valid
+``quote_data``      out   128    east   clk       quote record
+``quote_ready``     in    1      east   clk       quote ready
+``ring_clk``        in    1      south            ring clock, 10 ns
+``ring_rst_n``      in    1      south            ring reset, active low, asynchronous
+``ring_in_valid``   in    1      south  ring_clk  ring word valid
+``ring_in_data``    in    32     south  ring_clk  ring word
+``ring_out_valid``  out   1      south  ring_clk  ring word valid
+``ring_out_data``   out   32     south  ring_clk  ring word
+``scan_en``         in    1      south            scan enable, 0 in functional mode
+``scan_in``         in    16     south            scan chain inputs
+``scan_out``        out   16     south            scan chain outputs
+==================  ====  =====  =====  ========  ==================================
 
 A transfer on the request or quote port takes place in a cycle where valid and
 ready are both high at the rising edge of ``clk``. A tick is taken in every
@@ -274,14 +274,14 @@ domain is in reset a port takes nothing: ``req_ready`` and ``quote_valid`` are
 low, ticks are ignored, and ring words are neither executed nor forwarded
 (``ring_out_valid`` is low).
 
-====================================================  ======================
-event                                                 ``clk`` edges
-====================================================  ======================
-``rst_n`` falls to ``req_ready``, ``quote_valid`` low  at most 3
-``rst_n`` falls to the logic in reset                  at most 4
-``rst_n`` rises to the logic out of reset              at most 4
-``rst_n`` rises to the ports open                      at most 5
-====================================================  ======================
+======================================================  ======================
+event                                                   ``clk`` edges
+======================================================  ======================
+``rst_n`` falls to ``req_ready``, ``quote_valid`` low    at most 3
+``rst_n`` falls to the logic in reset                    at most 4
+``rst_n`` rises to the logic out of reset                at most 4
+``rst_n`` rises to the ports open                        at most 5
+======================================================  ======================
 
 The ring ports follow the same pattern on ``ring_clk``. Ports therefore close a
 cycle before their logic enters reset and open a cycle after it leaves.
