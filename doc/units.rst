@@ -636,26 +636,320 @@ lane result                                        ``t + 3``
 A reset clears the entries and the queue, and ``port_reset`` clears both
 registers of the output stage.
 
+Tick solver
+-----------
+
+``tick_solver`` takes benchmark ticks from the tick port, keeps up to four in a
+queue, and solves one at a time by the rule of Arithmetic, Tick solving. It
+reads the benchmark and terms tables at the solver priority, shares the accrual
+and reciprocal units through the dispatcher, runs its passes in four held lane
+slots, and writes the fourth iterate back to the benchmark entry. It takes
+``LANES``, ``port_reset`` for the tick port and ``scan_en`` for its clock gates.
+The ports to the dispatcher and the lanes are those of the sections above. The
+others are these:
+
+=========================  ===  =====  ==================================================
+port                       dir  width  meaning
+=========================  ===  =====  ==================================================
+``tick_valid``             in   1      only a flop is reached from it
+``tick_data``              in   96     bits 70 to 0 are used
+``bench_request``          out  1      the ``solver_`` port of the benchmark table
+``bench_write``            out  1
+``bench_address``          out  7      the tick's benchmark
+``bench_wdata``            out  64     ``{bond, y}`` of the write-back
+``bench_grant``            in   1
+``bench_rvalid``           in   1
+``bench_rdata``            in   64     the table's ``rdata``
+``terms_request``          out  1      the ``solver_`` port of the terms table
+``terms_address``          out  10     the benchmark bond
+``terms_grant``            in   1
+``terms_rvalid``           in   1
+``terms_rdata``            in   128    the table's ``rdata``
+``bench_write_event``      in   1      a ring write to the benchmark table, in its granted cycle
+``bench_write_index``      in   7      its entry
+``count_tick_received``    out  1      the port flop, high for each tick taken
+``count_tick_solved``      out  1      pulse after the write-back is granted
+``count_tick_dropped``     out  1      pulse for a tick that finds the queue full
+``count_tick_cancelled``   out  1      one pulse for each cancelled tick
+``count_tick_failed``      out  1      one pulse for each failed tick
+=========================  ===  =====  ==================================================
+
+The solver's ids have bit 4 set: 16 for its accrual input and for
+``2^34 + x``, 17 for ``2^34 + u`` and 18 for ``Q``. ``solver_hold`` is a flop
+that is high while a slot of the queue holds a tick or a solve is under way.
+
+Queue and cancellation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The tick port register takes ``tick_data`` in every cycle and ``tick_valid``
+while ``port_reset`` is low. In the next cycle the tick goes into the lowest
+free slot of four, or is dropped when all four slots held a tick at the start
+of that cycle. Order bits for each pair of slots keep the arrival order, and
+the idle solve context takes the oldest slot. A slot frees as soon as its tick
+is taken or cancelled, so a cancelled tick never fills the queue.
+
+A ring write to a benchmark entry frees every slot that holds a tick for it
+and cancels the solve of that benchmark, from the first cycle of the solve to
+the cycle in which its write-back would be granted. A slot that is cancelled in
+the cycle where it would be taken is not taken. A tick that is still in the
+port register in the cycle of the write is not cancelled, and its solve reads
+the new entry. Each cancelled tick is counted once, one a cycle, so a write
+that cancels several gives that many consecutive pulses. A cancelled solve
+goes on to the end of its iteration, so that no result of the shared units or
+lanes is left outstanding, and then ends without a write or a count.
+
+Solve sequence
+~~~~~~~~~~~~~~
+
+=====================  ===================================================================
+step                   action
+=====================  ===================================================================
+benchmark read         ``y = clamp(y0)`` and the bond
+terms read             ``d`` in the bond's day count, and the checks of ``d``, ``N = 0``
+                       and ``N > 64``
+accrual                ``c``, ``w`` and ``ai``, ``pt = pc * 2^8 + ai``, and the check of
+                       ``a``
+pass contexts          ``first`` and ``A`` of passes 2 and 3, four products
+rate                   ``x``, then ``u``, each sent as ``2^34 + x`` or ``2^34 + u`` to
+                       the reciprocal unit
+factors                ``v`` and ``s = rne(r, p - 30)``, each checked for 0 and 2^32
+passes                 offered when ``v`` is in and ``solver_slots_held`` is high,
+                       while ``v^2``, ``v^m`` and ``s * w`` are formed
+join                   ``S`` and ``D`` once every pass result is in
+update                 ``P``, ``t1``, ``t2``, ``H``, ``Q``, ``recip(Q)``, ``delta`` and
+                       ``y``
+write-back             ``{bond, y}`` after the fourth iteration
+=====================  ===================================================================
+
+The steps from rate to update repeat for each of the four iterations.
+
+=========  =========  ==============================  =================  =======  =====
+pass       steps      ``first``                       ``A``              ``dec``  scale
+=========  =========  ==============================  =================  =======  =====
+0, lane 0  ``m``      ``c + R0``                      ``c``              0        0
+1, lane 0  ``N - m``  ``c + R``                       ``c``              0        0
+2, lane 1  ``n2``     ``rne(n2 * (c + R), 12)`` for   ``(n2 - 1) * c``   ``c``    1
+                      ``N <= 3``, else
+                      ``rne(n2 * c, 12)``
+3, lane 1  ``n3``     ``rne((N - 1) * (c + R), 12)``  ``(N - 2) * c``    ``c``    1
+=========  =========  ==============================  =================  =======  =====
+
+Every pass has ``mult = v``. The redemption term of the derivative lies in
+pass 2 for ``N = 3`` as well as for ``N = 2``, because pass 3 has no steps
+then. The reference model does the same. A pass of no steps is not offered and
+reads zero.
+
+A tick fails, with one ``count_tick_failed`` pulse and no write, when a check
+of the terms or of ``a`` fails, a factor is 0 or at least 2^32, a pass or a
+join saturates, ``Q`` is zero, or the fourth update was limited (``delta`` or
+the sum saturated, or the clamp changed it). A check before the iterations
+ends the solve at once, ``Q = 0`` ends it before its reciprocal is asked for,
+and any other failure at the end of its iteration.
+
+Multiplier
+~~~~~~~~~~
+
+``solver_multiplier`` forms every product of the solver, one a cycle, with a
+latency of four cycles. It takes a 54-bit and a 37-bit operand, because ``H``
+has 53 bits and ``r`` has 37, and gives ``rne`` of the product at a shift that
+comes with the operands (a shift of 0 is exact), with a flag for a result of
+more than 54 bits.
+
+=====  ==================================================================
+stage  work
+=====  ==================================================================
+1      operand register, loaded from the solver's operand select
+2      19 radix-4 Booth rows, a row of their +1 bits and a constant row
+       for their signs, reduced to two rows in carry-save form
+3      final add of 91 bits
+4      rounding at the shift, into the result register
+=====  ==================================================================
+
+``delta`` is formed from ``|P - pt| * f`` and ``r``, and its sign is applied
+after the rounding, because ties to even round alike either side of zero.
+
+Timing and registers
+~~~~~~~~~~~~~~~~~~~~
+
+A solve takes about ``280 + 8 * N`` cycles, because the passes of each of the
+four iterations take about two cycles for each coupon period. The unit test
+measures these cycles from the tick port to the granted write-back, with the
+real units of ``rtl/`` and an idle engine:
+
+=========  ======
+``N``      cycles
+=========  ======
+1          285
+8          341
+16         405
+32         533
+64         789
+=========  ======
+
+=========================  =====  ====================================================
+registers                  bits   clocking
+=========================  =====  ====================================================
+tick port                  72     the valid a flop, the data loaded in every cycle
+queue slots                284    per slot, gated, loaded with a tick
+queue state                10     valids and pair order bits
+context and entry          303    gated, loaded at the take, the reads and the
+                                  accrual, and the rate at each update
+pass contexts              252    gated, loaded in the setup and by the setup products
+iteration values           582    gated, one clock gate for each value
+reciprocal request         61     gated, loaded with each request
+multiplier                 457    gated by the valid of each stage
+sequence and counts        41     state, iteration, flags, requests, pass valids and
+                                  count pulses
+=========================  =====  ====================================================
+
+A reset empties the queue and drops the solve and any tick in flight without a
+count. The data registers read zero after reset.
+
 Control registers and ring node
 -------------------------------
 
-``ring_node`` holds one command in registers on ``ring_clk`` and passes it to
-``clk`` with a toggle through a ``synchronizer``. ``control_registers`` sees the
-toggle change, performs the access on the tables at the control priority,
-captures the response, and toggles an acknowledge back. Command and response
-registers are stable while their toggle is pending.
+``ring_node`` runs on ``ring_clk`` and forwards every ring word six cycles
+after it arrived, changing only the words that Interface, Register ring names.
+It holds one table command in registers and passes it to ``clk`` with a toggle
+through a ``synchronizer``. ``control_registers`` sees the toggle change,
+performs the access on the tables at the control priority, captures the
+response, and toggles an acknowledge back. Command and response registers are
+stable while their toggle is pending. The node takes ``logic_reset`` as
+``reset`` and ``port_reset`` of the ring synchronizer, and the main
+synchronizer's ``early_reset``.
 
-- The main domain's reset state crosses to ``ring_clk`` from ``early_reset``,
-  so that the ring side sees it before the main logic resets.
-- The ring domain's reset state crosses to ``clk`` the same way, before the ring
-  node clears its toggle.
-- While the main side sees the ring reset, and while it is itself in reset, it
-  follows the command toggle without executing. The acknowledge toggle changes
-  only when a command has been executed.
-- The ring side detects the acknowledge by its edge, marks a pending command
-  aborted when it sees the main reset, and ignores an acknowledge that arrives
-  for no pending command.
+=======================  ===  =====  ===================================================
+``ring_node`` port       dir  width  meaning
+=======================  ===  =====  ===================================================
+``ring_clk``             in   1
+``reset``                in   1      ring logic reset
+``port_reset``           in   1      ring port reset
+``scan_en``              in   1
+``main_early_reset``     in   1      the main ``early_reset``, asynchronous here
+``ring_in_valid``        in   1
+``ring_in_data``         in   32
+``ring_out_valid``       out  1      from a flop, low in ``port_reset``
+``ring_out_data``        out  32     from a flop, zero after a cycle with no word
+``command_toggle``       out  1      changes with every accepted table command
+``command_code``         out  3      the command, 1 to 5
+``command_address``      out  10     the header's address field
+``command_data``         out  128    the four words behind the header, the first in [31:0]
+``acknowledge_toggle``   in   1      from the control registers
+``response_data``        in   128    from the control registers
+=======================  ===  =====  ===================================================
 
-The control registers also keep status counters 0 to 8 from event pulses of the
-other units, and send ``bench_write_event`` with the index to the solver on
-every ring write to the benchmark table.
+============================  ===  =====  ==============================================
+``control_registers`` port    dir  width  meaning
+============================  ===  =====  ==============================================
+``ring_early_reset``          in   1      the ring ``early_reset``, asynchronous here
+``command_*``                 in          from the ring node
+``acknowledge_toggle``        out  1      from a flop
+``response_data``             out  128    from a flop
+``terms_*``                               the ``control_`` port of the terms table
+``bench_*``                               the ``control_`` port of the benchmark table
+``count_*``                   in   1      the eight event pulses of Status counters
+``bench_write_event``         out  1      a ring write to the benchmark table, in its
+                                          granted cycle
+``bench_write_index``         out  7      its entry
+============================  ===  =====  ==============================================
+
+Only a terms write uses all of ``command_data``, and a benchmark write its low
+64 bits. The address and write data go to the tables straight from the ring
+node's registers, which hold them until the acknowledge is back.
+
+Frames at the node
+~~~~~~~~~~~~~~~~~~
+
+Every word passes the port register (stage 1), stages 2 to 5 and the output
+register. The node frames the words in stage 1: a valid word is a header when
+it follows an idle cycle or the last payload word of a frame, and its command
+gives the payload length. A header is decided in stage 5, where the last word
+of the longest payload has just reached stage 1. The frame is complete when
+the words behind the header in stages 4 to 1 are valid for its length. A
+complete frame with a hop count that is not zero leaves with the count
+decremented, and the node that takes it from 1 to 0 executes it. Any other
+frame leaves unchanged.
+
+=============================  ========  ======================================
+executed frame                 status    payload
+=============================  ========  ======================================
+table command, accepted        1         unchanged
+table command, one pending     2         unchanged
+table command, main reset      3         unchanged
+fetch                          8 to 11   response words 0 to 3 when done, else zero
+ring counter                   1         the refused count
+command 0, 8 to 15             as sent   unchanged
+=============================  ========  ======================================
+
+Execution needs ``port_reset`` low. Because words carry no frame marker, the
+node frames every valid word after its ring reset anew, and the rest of a frame
+that a ring reset cut is read as headers.
+
+Handshake timing
+~~~~~~~~~~~~~~~~
+
+Counted in edges of ``ring_clk`` from the edge that accepts a command:
+
+=====  ============================================================================
+edge   event
+=====  ============================================================================
+0      ``command_toggle`` changes and the node's state reads pending
+0-1    the control registers see the toggle after two ``clk`` flops, take the table
+       in the next cycle, and toggle the acknowledge with the response, at most
+       7 ``clk`` cycles (6.8 ns) after the toggle
+2      the acknowledge has passed the node's two flops
+3      the state reads done
+=====  ============================================================================
+
+A header decided 4 or more cycles after an accepted one is therefore never
+refused as busy, and since every header is decided 5 cycles after it arrives,
+the same spacing holds between arrivals. The unit test measures:
+
+=============================================  =======================
+stream to one node                             refused
+=============================================  =======================
+one-word commands in every cycle               three of four
+one-word commands every 2 or 3 cycles          every second
+one-word commands every 4 cycles or more       none
+terms writes back to back (every 5 cycles)     none
+benchmark writes back to back (every 3)        every second
+benchmark writes every 4 cycles or more        none
+=============================================  =======================
+
+This meets the spacing of Interface, Register ring with a cycle to spare.
+
+Resets
+~~~~~~
+
+- A ring reset clears the node, its refused count and the command toggle. The
+  toggle clears two ring cycles after the ring ``early_reset`` rises, and the
+  control registers see that reset after two ``clk`` flops, so they follow the
+  toggle without executing long before it changes. A command that they took
+  before they saw the reset completes.
+- In a main reset the control registers clear the counters and the
+  acknowledge toggle and follow the command toggle. The ring node sees the
+  main ``early_reset`` after two ring flops. It then marks a pending command
+  aborted, refuses table commands with status 3, and follows the acknowledge
+  without looking for an edge. The 48 ``clk`` cycles of ``rst_n`` give the
+  node at least three cycles of the seen reset, in which the cleared
+  acknowledge arrives.
+- The response register has no reset, so that a fetch after a main reset
+  still returns the response of a command that completed before it. The node
+  reads it only while its state is done.
+- An acknowledge that arrives for no pending command is ignored.
+
+Counters and assertions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The control registers count the event pulses into counters 0 to 7 and their
+own granted benchmark writes into counter 8. ``bench_write_event`` is the
+grant of that write, combinational in the same cycle, so that the solver can
+drop a write-back request that the ring write beats to the table.
+
+============================  ============================================================
+assertion                     holds
+============================  ============================================================
+``u_ring.held_command``       the command registers are stable while the state is pending
+``u_control.held_command``    the command is stable while the main side executes it
+``u_control.held_response``   the response changes only with the acknowledge toggle
+============================  ============================================================
