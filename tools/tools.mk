@@ -1,0 +1,31 @@
+# Tool commands and options
+
+# Thread counts are pinned, so that every run repeats exactly on any machine.
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+EQUIV_THREADS := 8
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+EQCHECK ?= eqcheck
+
+# synthesis
+SYNTHESIZE = $(GATESYN) tools/synth.tcl
+
+# placement and routing: a stage script of flow/, run to its end
+PLACE_AND_ROUTE = $(LAYPNR) -exit
+
+# equivalence of the placed netlist with the RTL
+EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) python3 tools/eqcheck.py
+
+# progress lines of the tools, which the stage logs show as they run
+TOOL_PROGRESS := Note: \[FLOW-04[06]\]|eqcheck:
+
+# versions, which go into the stages' input sums
+SYNTH_VERSION = $(shell $(GATESYN) --version 2>/dev/null)
+PNR_VERSION = $(shell $(LAYPNR) -version 2>/dev/null)
+EQUIV_VERSION = $(shell $(EQCHECK) --version 2>/dev/null)
+
+# tool files that each stage reads
+SYNTH_FILES = tools/synth.tcl
+EQUIV_FILES = tools/eqcheck.py tools/eqcheck.yaml.in
