@@ -1,0 +1,19 @@
+# Layout view of the functional mode
+
+# The scan enable is left free here, unlike in the functional mode, so that the layout repairs
+# the hold paths of the scan chains as well as the functional paths.
+
+set sdc_dir [file dirname [info script]]
+set clk_period 970
+set ring_clk_period 10000
+
+source [file join $sdc_dir clocks.sdc]
+
+source /opt/signoff/sdc.tcl
+source [file join $sdc_dir request_port.sdc]
+source [file join $sdc_dir tick_port.sdc]
+source [file join $sdc_dir quote_port.sdc]
+source [file join $sdc_dir ring_port.sdc]
+source [file join $sdc_dir scan_port_func.sdc]
+source [file join $sdc_dir resets.sdc]
+source [file join $sdc_dir crossings.sdc]
