@@ -90,3 +90,6 @@ early: $(FLOW)/place.odb
 
 check-floorplan: $(FLOW)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def --flow flow
+
+# own checks
+include scripts/checks.mk
