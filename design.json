@@ -36,17 +36,22 @@
   "bench": {
     "top": "pricing_engine_tb",
     "files": ["model/pricing_model.sv", "tb/pricing_engine_tb.sv"],
-    "inc": ["tb"],
+    "inc": ["tb", "tests/cases"],
     "data": [],
-    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "seconds": 22,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +seed=1",
       "+test=random +seed=1",
-      "+test=backpressure",
-      "+test=ring",
-      "+test=resets",
-      "+test=edges",
-      "+test=ticks"
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=backpressure +seed=3",
+      "+test=ring +seed=4",
+      "+test=race +seed=5",
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=edges +seed=8",
+      "+test=ticks +seed=9"
     ]
   },
   "spec": "doc/specification.rst",

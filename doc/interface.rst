@@ -212,10 +212,13 @@ status  name       meaning
 A write counts as executed only when fetch reads done. The payload of a fetch
 is zero unless it reads done. The response of a write is zero.
 
-A command completes within 4 ``ring_clk`` cycles after the last word of its
-frame while the main domain is out of reset. A header that arrives at least 5
+The node decides on a frame four ``ring_clk`` cycles after its header arrives,
+when even the longest payload is in. While the main domain is out of reset, an
+accepted command completes within four more cycles, so within 8 ``ring_clk``
+cycles after its header arrived. A counter read returns the counter's value at
+a point between the decision and the completion. A header that arrives at least 5
 cycles after the last word of the previous accepted command at that node is
-therefore never refused as busy. A terms write every 10 cycles, or a benchmark
+never refused as busy. A terms write every 10 cycles, or a benchmark
 write every 8, is never refused.
 
 Status counters
@@ -280,7 +283,7 @@ event                                                   ``clk`` edges
 ``rst_n`` falls to ``req_ready``, ``quote_valid`` low    at most 3
 ``rst_n`` falls to the logic in reset                    at most 4
 ``rst_n`` rises to the logic out of reset                at most 4
-``rst_n`` rises to the ports open                        at most 5
+``rst_n`` rises to ``req_ready`` high, a tick taken      at most 5
 ======================================================  ======================
 
 The ring ports follow the same pattern on ``ring_clk``. Ports therefore close a
