@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below came with a
+failing case. A second set of cases, found by reading the plan against the
+requirements, follows in the same form. The last column names the testbench run
+(``+test=NAME``), unit test, assertion or flow run that covers the finding on
+the design as built.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - The listed fields of the queued record needed 155 bits against 128
+       (40-bit yields and coupon, 32-bit reciprocal, 16-bit tag).
+     - high
+     - The record carries the terms' compact codes: 12-bit tag, 36-bit yield,
+       24-bit annual coupon, 28-bit reciprocal and a terms-error bit, 128 bits
+       in all. The dispatcher forms the coupon per period.
+     - Elaboration assertion in ``request_intake``; ``+test=edges`` sends every field at its limit and compares the quotes with the model
+   * - 2
+     - A tick read a benchmark entry, the ring then moved the entry to another
+       bond, and the tick's write-back of the whole 64-bit word undid the ring
+       write.
+     - high
+     - A ring write to a benchmark entry cancels every queued or running tick
+       for it, and each cancellation is counted.
+     - ``+test=race`` sweeps a ring write across a tick's solve from its first to its last cancelling cycle, reads the entry back and checks counters 4, 6 and 7
+   * - 3
+     - Clock-gated banks saw no edge in reset, so a slot at step 12 sent a
+       stale quote after a main reset, and flops that start unknown stayed
+       unknown.
+     - high
+     - Every clock gate is enabled in its domain's reset, and valid, busy and
+       count flops are never gated.
+     - ``+test=resets`` resets with the store, slots and quote entries full and checks that no earlier tag leaves; the reset X check (``make xprop``) finds no control output unknown after reset
+   * - 4
+     - During a long main reset the ring node took table commands, lost all
+       but one and executed the kept one after the reset.
+     - high
+     - The main reset state crosses to ``ring_clk``. A command that arrives
+       while the main domain is in reset, or while the previous command is
+       pending, is refused with its own status.
+     - ``+test=resets`` holds a 5 us main reset across five commands, which are refused with status 3 and change nothing, and executes the first command after it
+   * - 5
+     - A four-phase handshake through two-flop synchronizers took six ring
+       cycles, while benchmark writes came every three and terms writes every
+       five, so commands were lost without a record.
+     - medium
+     - A toggle handshake with one command register, a refused status and a
+       refused-command counter. The Interface chapter gives the spacing at
+       which no command is refused.
+     - ``+test=ring`` sends 16 back-to-back shortest frames of each table command and reads back every entry and the refused count; the ring unit test asserts that the held registers are stable
+   * - 6
+     - With ``quote_ready`` low for 8,000 cycles every slot kept an unsent
+       result, no slot freed for the tick solver, and ticks overflowed the
+       queue.
+     - medium
+     - A request reserves a quote output entry before it is loaded into a
+       slot, and the quote output holds 16 entries (more than 4 x ``LANES``),
+       so a finishing slot always frees.
+     - ``+test=backpressure`` holds ``quote_ready`` low for 12,803 cycles with the store full and ticks for 8 benchmarks, and checks every yield and a dropped count of 0
+   * - 7
+     - A 64-period benchmark took 1,136 cycles a solve against 1,024 between
+       ticks, so one tick in ten was replaced unsolved.
+     - high
+     - Each sum is split into two halves joined by ``v^m``, the four half-passes
+       run side by side, and ticks are solved one at a time in arrival order.
+       A 64-period solve takes 789 cycles on an idle engine (tick solver unit
+       test).
+     - ``+test=ticks`` sends 32 ticks for one 64-period benchmark 1,025 cycles apart during requests and checks every write in order
+   * - 8
+     - The ports were computed at the edge before the synchronized reset acted,
+       so one handshake completed inside the reset and a request was lost.
+     - medium
+     - Port flops are reset from an earlier synchronizer stage than the logic,
+       so the ports close a cycle before the logic enters reset.
+     - Every run checks in every cycle that no port transfers while its logic is in reset; ``+test=resets`` resets with valid held high and sweeps the reset edges
+   * - 9
+     - The request port's 310 ps seemed to have to hold the clock tree's
+       insertion delay as well (323 ps).
+     - high as reported
+     - No change. Port budgets count from the mean clock arrival at the
+       registers, so insertion is outside them, and the port registers must lie
+       within 30 ps of that mean.
+     - Not a testbench item: the sign-off timing checks ``slack`` and ``clocks`` on the routed layout
+   * - 10
+     - The sizing rule could pick one lane, which gives 23 cycles a quote
+       against the goal of 12.
+     - medium
+     - ``LANES`` is 2 or 3, chosen by the synthesized cell count.
+     - ``+test=workload`` prints ``FIGURE cycles_per_quote`` (11.419); the first synthesis count chose ``LANES = 2`` (run record ``placement_trial``)
+   * - 11
+     - A saturated sum rounded to 256 wrapped to 0 at 8.24, and a clean price
+       below zero wrapped to a large price.
+     - medium
+     - A clean price below zero, or one that rounds to 256, gives
+       ``PRICE_RANGE`` and no price.
+     - ``+test=edges`` prices the saturated sum, a clean price below zero and model-searched prices at the 256 and zero edges
+   * - 12
+     - The accrued-interest step needed a multiplier of exactly 1.0, which a
+       32-bit fraction cannot hold.
+     - medium
+     - The subtraction is a step kind that adds to the accumulator without the
+       product.
+     - Every quote of every run is compared with the model bit for bit
+   * - 13
+     - The macro row was said to be 156 um long, but 20 + 5 x 16.72 + 3 x 12 is
+       139.6 um.
+     - low
+     - Corrected to about 140 um.
+     - ``flow/floorplan.tcl`` and the floorplan check ``scripts/check_floorplan.py``; the placement picture
+
+Second review
+-------------
+
+The cases below were found by reading the plan against the requirements, after
+the first review. Each was settled in the specification before the RTL was
+written, and each test passes on the design as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - 1
+     - An annual bond with coupon 12, 40 periods, a 2% yield and half a period
+       elapsed saturated its Horner sum near 256. After the discount and the
+       accrued step it read about 247.5, which passes both range tests, so a
+       wrong price left as a good one.
+     - high
+     - Every step that saturates sets the overflow flag of its request or pass.
+       A request with the flag set gives ``PRICE_RANGE``, and a tick with it
+       fails.
+     - ``+test=edges`` prices the case itself against the model; the model's
+       self-test
+   * - 2
+     - A ring reset alone cleared the command toggle, which the main domain
+       read as a new command, so it executed a stale or all-zero command.
+     - high
+     - The ring reset state crosses to ``clk`` from an earlier stage than the
+       one that clears the toggle. While the main side sees it, its copy of the
+       toggle follows without executing.
+     - ``+test=resets`` resets the ring after a benchmark write and six ticks,
+       and the last tick's yield and counters 4 and 8 stay; ring unit test
+   * - 3
+     - A Newton step to a yield at or below zero left a benchmark that no later
+       tick could evaluate, until a ring write.
+     - medium
+     - Each iterate is clamped to a yield that can be priced, and the solve
+       goes on. A tick whose fourth update is clamped fails and writes nothing.
+     - ``+test=edges`` solves a 30-year zero-coupon benchmark from 2% to 0.3%,
+       and ticks whose true yield lies below the clamp fail; the model's
+       self-test
+   * - 4
+     - A terms write accepted at the node just as a main reset began was never
+       executed, and the host had no way to know.
+     - medium
+     - Fetch returns the state of the last accepted command: pending, done, or
+       aborted by a main reset. A write counts as executed only when fetch
+       reads done.
+     - ``+test=resets`` sweeps a main reset from 4 cycles before to 46 after a
+       command's last word, and fetch reads done or aborted, done only when
+       written; ring unit test
+   * - 5
+     - A settlement day before the stored coupon period wrapped in the 9-bit
+       difference, and the lane priced a plausible wrong price.
+     - high
+     - Intake forms the difference at full width and sets the record's
+       terms-error bit when it is negative or not below the period length, or
+       when no period is left. The quote carries ``TERMS_ERROR``, and a tick
+       with such a date fails.
+     - ``+test=edges``, seven request cases against the model
+   * - 6
+     - Releasing the port flops from the earlier synchronizer stage opened the
+       ports a cycle before the logic left reset, so a tick was taken by a
+       solver still in reset.
+     - medium
+     - Port flops stay in reset while any of the second, third and fourth
+       stages is in reset, so the ports close early and open late.
+     - ``+test=resets``: a tick at edge 4 after release is not taken and one at
+       edge 5 is; a request shown only in the cycle before the port opens is
+       not taken
