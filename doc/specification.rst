@@ -52,8 +52,10 @@ Throughput and lane count
 A twenty-coupon request holds a slot for 23 steps, or 92 cycles. With ``LANES``
 lanes of four slots, a stream of such requests is served at ``23 / LANES``
 cycles a quote: 11.5 with two lanes, against the goal of 12, and 23 with one.
-``LANES`` is therefore 2 or 3. Two is the planned value, and the first
-synthesis count decides between 2 and 3 (see the run records).
+``LANES`` is therefore 2 or 3, whichever gives a count nearer the planned
+50,000 placed cells. The first synthesis of the full design with two lanes gave
+61,571 cells, and one lane alone synthesizes to about 7,000 cells, so three
+lanes would give about 68,600. ``LANES`` is 2 (run record ``placement_trial``).
 
 A tick solve of a 64-period benchmark runs four iterations of about
 ``4 (N/2 + 2) + 28`` cycles, about 660 cycles, inside the 1,024 cycles between
@@ -135,7 +137,9 @@ macro                  count   size (um)       area (um2)
 total                  7                       7,383.6
 =====================  ======  ==============  ===========
 
-With about 7,300 um2 of cells the core is about 195 by 139 um.
+The plan assumed about 7,300 um2 of cells, for a core of about 195 by 139 um.
+The first synthesis gave 10,225 um2 with scan flops, so the core is
+214.056 by 152.280 um inside a die of 216.216 by 154.440 um (1.400:1).
 
 ::
 
