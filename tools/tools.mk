@@ -12,8 +12,9 @@ EQCHECK ?= eqcheck
 # synthesis
 SYNTHESIZE = $(GATESYN) tools/synth.tcl
 
-# placement and routing: a stage script of flow/, run to its end
-PLACE_AND_ROUTE = $(LAYPNR) -exit
+# placement and routing: a stage script of flow/, run to its end, with the settings that flow/setup.tcl
+# sources by stage
+PLACE_AND_ROUTE = PNR_SETTINGS=tools/pnr_settings.tcl $(LAYPNR) -exit
 
 # equivalence of the placed netlist with the RTL
 EQUIVALENCE = GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) python3 tools/eqcheck.py
@@ -28,4 +29,5 @@ EQUIV_VERSION = $(shell $(EQCHECK) --version 2>/dev/null)
 
 # tool files that each stage reads
 SYNTH_FILES = tools/synth.tcl
+PNR_FILES = tools/pnr_settings.tcl
 EQUIV_FILES = tools/eqcheck.py tools/eqcheck.yaml.in
