@@ -6,10 +6,14 @@ SHELL := /bin/bash
 
 PYTHON ?= python3
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/pricing_engine.toml
 FLOW ?= build/flow
 EARLY_OUT ?= build/signoff_early
+SIGNOFF_OUT ?= build/signoff_full
+SIGNOFF_ARGS ?=
+VIEWS ?= build/views
 
 include tools/tools.mk
 
@@ -21,6 +25,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export DESIGN_TOP := $(TOP)
 export FLOW_BUILD := $(FLOW)
 export FLOW_SDC := constraints/flow.sdc
+export FLOW_SHIFT_SDC := constraints/shift.sdc
 
 # Every stage keeps the sums of its inputs, with the tool versions and options, in FLOW/NAME.sum.
 # The file is rewritten only when a sum changes, so a stage is redone when the content of an input
@@ -32,7 +37,7 @@ define input_sum
 endef
 
 # run a stage with its log, show its progress lines, and tell its time
-PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
+PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Clock tree|Routing|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
 define run_stage
 	@echo "$(1): started, log in $(FLOW)/$(1).log"
 	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW)/$(1).log | awk '/$(PROGRESS)/ { print; fflush() }' \
@@ -60,13 +65,13 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 	$(call run_stage,synth,SYNTH_DIR=$(FLOW)/synth SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL)" SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIZE))
 
 $(FLOW)/floorplan.sum: FORCE | $(FLOW)/synth/$(TOP).v
-	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.sum
 	$(call run_stage,floorplan,SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/floorplan.tcl)
 
 $(FLOW)/place.sum: FORCE | $(FLOW)/floorplan.odb
-	$(call input_sum,$(FLOW)/floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/check_supply.tcl $(CONSTRAINTS),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(FLOW)/floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
 
 $(FLOW)/place.odb: $(FLOW)/place.sum
 	$(call run_stage,place,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/place.tcl)
@@ -85,6 +90,70 @@ $(FLOW)/picture.sum: FORCE | $(FLOW)/place.odb
 $(FLOW)/place.png: $(FLOW)/picture.sum
 	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/place.def PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl)
 
+# clock tree, routing and stream
+
+.PHONY: cts route gds signoff views
+
+cts: $(FLOW)/cts.odb
+route: $(FLOW)/route.odb
+gds: $(FLOW)/final/$(TOP).gds
+
+$(FLOW)/cts.sum: FORCE | $(FLOW)/place.odb
+	$(call input_sum,$(FLOW)/place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(FLOW)/cts.odb: $(FLOW)/cts.sum
+	$(call run_stage,cts,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/cts.tcl)
+
+$(FLOW)/route.sum: FORCE | $(FLOW)/cts.odb
+	$(call input_sum,$(FLOW)/cts.odb flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(FLOW)/route.odb: $(FLOW)/route.sum
+	$(call run_stage,route,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/route.tcl)
+
+$(FLOW)/gds.sum: FORCE | $(FLOW)/route.odb
+	$(call input_sum,$(FLOW)/final/$(TOP).def flow/stream.py,$(shell $(KLAYOUT) -v))
+
+# The kit ships no layout of the SRAM macros, so their cells stay empty in the GDS.
+$(FLOW)/final/$(TOP).gds: $(FLOW)/gds.sum
+	$(call run_stage,gds,$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=$(TOP) \
+	  -rd def_file=$(FLOW)/final/$(TOP).def -rd gds_file=$@ -rd allow_empty='fakeram.*')
+
+# pictures of the routed layout, at 0.1 um a pixel and 800 pixels wide
+.PHONY: route-picture
+route-picture: $(FLOW)/route.png
+
+$(FLOW)/route_picture.sum: FORCE | $(FLOW)/route.odb
+	$(call input_sum,$(FLOW)/final/$(TOP).def flow/picture.tcl,)
+
+$(FLOW)/route.png: $(FLOW)/route_picture.sum
+	$(call run_stage,route_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final/$(TOP).def PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final/$(TOP).def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=800 \
+	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW)/route_picture_small.log 2>&1
+
+# full sign-off and the own checks
+# Sign-off redoes every stage whose inputs changed, from synthesis on, so a clean checkout builds the
+# whole layout first. The own checks read the final netlist and DEF, and the sign-off's parasitics.
+# A failing sign-off stops make before the checks, and make -k runs them all the same.
+.PHONY: signoff-command signoff-checks
+
+signoff: signoff-command signoff-checks
+
+signoff-command: $(FLOW)/final/$(TOP).gds
+	$(call run_stage,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
+
+signoff-checks: $(FLOW)/final/$(TOP).gds
+	$(MAKE) xprop-netlist scan-sim measure CHECK_NETLIST=$(FLOW)/final/$(TOP).v CHECK_DEF=$(FLOW)/final/$(TOP).def \
+	  MEASURE_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef MEASURE_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
+
+# hand-off views
+# Each Liberty view comes from a session with its one corner.
+views: $(FLOW)/final/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	cp $(FLOW)/final/$(TOP).gds $(VIEWS)/$(TOP).gds
+	$(call run_stage,views,VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/views.tcl)
+	$(call run_stage,views_ss,VIEWS_DIR=$(VIEWS) VIEW_CORNER=ss FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+	$(call run_stage,views_ff,VIEWS_DIR=$(VIEWS) VIEW_CORNER=ff FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+
 early: $(FLOW)/place.odb
 	$(call run_stage,early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out $(EARLY_OUT))
 
@@ -93,3 +162,20 @@ check-floorplan: $(FLOW)/place.odb
 
 # own checks
 include scripts/checks.mk
+
+# continuous integration
+# The testbench, coverage and mutants run on the RTL, and the flow runs through placement. Each
+# check stops the run on a failure; items listed in signoff/pending leave the verdict open.
+.PHONY: ci ci-function ci-flow
+
+ci: ci-flow ci-function
+
+ci-flow: place check-floorplan
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) xprop
+	$(MAKE) scan-sim CHECK_NETLIST=$(FLOW)/place.v
+	$(MAKE) measure CHECK_DEF=$(FLOW)/place.def
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci

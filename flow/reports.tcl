@@ -1,0 +1,70 @@
+# Stage reports
+
+# The worst setup slack, the setup TNS and the worst hold slack of each scene, as a progress line each
+proc report_scenes {stage} {
+  foreach corner [lmap scene [get_scenes] { get_name $scene }] {
+    set setup [find_timing_paths -path_delay max -scenes $corner -group_path_count 1 -sort_by_slack]
+    set hold [find_timing_paths -path_delay min -scenes $corner -group_path_count 1 -sort_by_slack]
+    set failing [find_timing_paths -path_delay max -scenes $corner -slack_max 0 -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set tns 0.0
+    foreach end $failing { set tns [expr {$tns + [get_property $end slack]}] }
+    set wns [tcl::mathfunc::min {*}[lmap end $setup { get_property $end slack }]]
+    set hold_wns [tcl::mathfunc::min {*}[lmap end $hold { get_property $end slack }]]
+    puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps (%d endpoints), hold WNS %.1f ps" \
+      $stage [string toupper $corner] $wns $tns [llength $failing] $hold_wns]
+  }
+}
+
+# The clock arrival at a pin, midway between early and late, at one corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising clock edge at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Hold the registers on port paths to the mean arrival of their clock
+# Clock gates and macros are no sinks of the tree, so they are left out as the mean leaves them out.
+# Returns the worst offset in ps.
+proc check_port_registers {stage limit} {
+  set registers {}
+  foreach inputs {{req_valid req_data[*]} {tick_valid tick_data[*]} quote_ready {scan_in[*]} {ring_in_valid ring_in_data[*]}} {
+    foreach end [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      dict set registers [get_full_name [[get_property $end endpoint] instance]] 1
+    }
+  }
+  foreach outputs {req_ready {quote_valid quote_data[*]} {scan_out[*]} {ring_out_valid ring_out_data[*]}} {
+    foreach end [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100 -unique_paths_to_endpoint] {
+      dict set registers [get_full_name [[get_property $end startpoint] instance]] 1
+    }
+  }
+  set worst 0.0
+  foreach clock {clk ring_clk} {
+    foreach corner [lmap scene [get_scenes -modes func] { get_name $scene }] {
+      set mean [mean_clock_arrival $clock $corner]
+      set clock_worst 0.0
+      set worst_register ""
+      set count 0
+      foreach name [dict keys $registers] {
+        set inst [get_cells $name]
+        if {[string match ICG* [get_property $inst ref_name]] || [string match fakeram* [get_property $inst ref_name]]} continue
+        set pin [get_pins -of_objects $inst -filter "is_register_clock"]
+        if {[lsearch -exact [lmap each [get_property $pin clocks] { get_name $each }] $clock] < 0} continue
+        incr count
+        set offset [expr {abs([clock_arrival $pin $corner] - $mean)}]
+        if {$offset > $clock_worst} {
+          set clock_worst $offset
+          set worst_register $name
+        }
+      }
+      puts [format "%s: %s %d port registers of %s within %.1f ps of the mean %.1f ps (limit %g), worst %s" \
+        $stage [string toupper $corner] $count $clock $clock_worst $mean $limit $worst_register]
+      set worst [expr {max($worst, $clock_worst)}]
+    }
+  }
+  return $worst
+}
