@@ -1,0 +1,35 @@
+Runs
+====
+
+Each row is a run that decided something, with its record beside this file.
+Setup WNS and TNS are at SS, and hold is the worst over the corners and modes
+that the run timed. Stage figures are on estimated or extracted wires as the
+stage reads them, and sign-off figures are sign-off's own. Cell area is that
+of the standard cells with the tap cells, as the stage reports it, and without
+the tap cells in sign-off rows.
+
+====================================  ============  =========  ========  ==========  ========  ==========  ===========
+run (record)                          stage         setup WNS  TNS       hold WNS    overflow  DRC         cell area
+                                      reached       (ps)       (ps)      (ps)        (edges)               (um2)
+====================================  ============  =========  ========  ==========  ========  ==========  ===========
+placement (Placement trial)           place         -33.0      -1,683    +9.1 ideal  not run   not run     10,558
+SRAMs on leaf nets (Clock tree:       clock tree    not read   not read  not read    not run   not run     not read
+SRAM clock pins)
+normal repair effort (Clock tree:     clock tree    -32.1      -716.3    +6.5        not run   not run     11,186
+repair and scan shift)
+high effort, functional mode only     clock tree    +25.6      0         -104.6      not run   not run     11,339
+                                                                         in shift
+both modes, ring_clk delayed          clock tree    +20.1      0         +8.7        not run   not run     11,863
+25% kept on M4 to M7 (Routing:        global route  +30.2      0         +9.1        2         not run     not read
+layer capacities)
+5% on M4, 15% on M5 to M7             route         +41.9      0         +7.1        0         0 router    12,012
+no router wires on M1, M6 at 5%       route         +48.3      0         +7.1        0         0 router    12,042
+first full sign-off (Full sign-off)   sign-off      +49.0      0         +3.1        0         1 rule      11,878
+second full sign-off                  sign-off      +54.6      0         +6.6        0         0           11,908
+M7 to M9 at 10.8 um                   route         +23.2      0         +8.4        0         0 router    11,519
+third full sign-off, PASS             sign-off      +29.8      0         +2.6        0         0           11,384
+====================================  ============  =========  ========  ==========  ========  ==========  ===========
+
+The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
+2 s, placement 11 s, clock tree 272 s, route 68 s and GDS stream 17 s. The full
+sign-off took 21 minutes.
