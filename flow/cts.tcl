@@ -66,8 +66,8 @@ proc clock_source {net} {
 # Each macro gets a buffer of its own, which stands beside the driver of a tree net above the leaves
 # and drives the macro's clock pin over its own wire. The net and the buffer's size are chosen so
 # that the macro's clock arrives with the mean of the registers at both corners, because a long
-# wire that meets the mean at SS comes late at FF. Hung straight on leaf nets,
-# the macros came 30 to 70 ps after the registers and slowed those leaves by 27 ps.
+# wire that meets the mean at SS comes late at FF. Hung on leaf nets or on the nets that feed them,
+# the macros came 30 to 100 ps after the registers and slowed those leaves by up to 27 ps.
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement

@@ -69,9 +69,11 @@ global route after repair where it stopped. The first run stopped at fill,
 because its filler list named the RVT fillers alone and the rows hold cells of
 all three flavors. The hold margin of the repair on the global routes went from
 5 to 10 ps with the last row, because sign-off had read 3.1 ps of hold at FF
-where the stage read 7.1. The last row is the stage as it stands: 0 overflow,
-472,945 um of wire, 0 router violations, 61 s on 8 threads. The area is that of
-the standard cells with the tap cells and without fill.
+where the stage read 7.1. The last row gave 0 overflow, 472,945 um of wire and
+0 router violations in 61 s on 8 threads. The layer capacities stand as in that
+row, and the full sign-off record tells how the grid and the hold margin
+changed after it. The area is that of the standard cells with the tap cells and
+without fill.
 
 Not checked
 -----------

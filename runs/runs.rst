@@ -28,8 +28,11 @@ first full sign-off (Full sign-off)   sign-off      +49.0      0         +3.1   
 second full sign-off                  sign-off      +54.6      0         +6.6        0         0           11,908
 M7 to M9 at 10.8 um                   route         +23.2      0         +8.4        0         0 router    11,519
 third full sign-off, PASS             sign-off      +29.8      0         +2.6        0         0           11,384
+hold margin 15 ps on global routes    route         +22.4      0         +8.8        0         0 router    11,676
+fourth full sign-off, PASS            sign-off      +30.1      0         +2.8        0         0           11,542
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
-2 s, placement 11 s, clock tree 272 s, route 68 s and GDS stream 17 s. The full
-sign-off took 21 minutes.
+1 s, placement 8 s, clock tree 228 s, route 53 s and GDS stream 11 s. The full
+sign-off took 16 minutes and the own checks after it 5 minutes. The views take
+21 s and the two pictures of the routed layout 9 s.

@@ -51,23 +51,24 @@ The M9 straps keep their places, so the bump points stay on them.
 Third and fourth runs
 ---------------------
 
-The fourth run differs from the third only in the hold margin of the repair on
-the global routes, 15 ps in place of 10, because the third had read 2.6 ps of
-hold where the route stage read 8.4.
+The fourth run differs from the third in the hold margin of the repair on the
+global routes, 15 ps in place of 10, because the third had read 2.6 ps of hold
+where the route stage read 8.4, and in a final netlist written without the
+fillers.
 
-==============================  ============  ============  ============  ============
-figure                          first run     second run    third run     fourth run
-==============================  ============  ============  ============  ============
-setup slack (SS)                +49.0 ps      +54.6 ps      +29.8 ps      +30.1 ps
-hold slack (FF)                 +3.1 ps       +6.6 ps       +2.6 ps       +2.8 ps
-IR drop, VDD / VSS              2.57% / pass  pass / 2.16%  1.20% / 1.46% 1.20% / 1.46%
-DRC rules broken                1             0             0             0
-power                           45.35 mW      45.37 mW      44.97 mW      44.99 mW
-cell area (no tap, no fill)     11,878 um2    11,908 um2    11,384 um2    11,542 um2
-utilization of the core                                     57.8%         58.3%
-wire length                     472,390 um    472,950 um    471,392 um    472,543 um
-verdict                         FAIL          FAIL          PASS          PASS
-==============================  ============  ============  ============  ============
+==============================  =============  =============  =============  =============
+figure                          first run      second run     third run      fourth run
+==============================  =============  =============  =============  =============
+setup slack (SS)                +49.0 ps       +54.6 ps       +29.8 ps       +30.1 ps
+hold slack (FF)                 +3.1 ps        +6.6 ps        +2.6 ps        +2.8 ps
+IR drop, VDD / VSS              2.57% / pass   pass / 2.16%   1.20% / 1.46%  1.20% / 1.46%
+DRC rules broken                1              0              0              0
+power                           45.35 mW       45.37 mW       44.97 mW       44.99 mW
+cell area (no tap, no fill)     11,878 um2     11,908 um2     11,384 um2     11,542 um2
+utilization of the core                                       57.8%          58.3%
+wire length                     472,390 um     472,950 um     471,392 um     472,543 um
+verdict                         FAIL           FAIL           PASS           PASS
+==============================  =============  =============  =============  =============
 
 Other figures of the fourth run: clock latency 279 ps, clock skew 28.3 ps, the
 port registers within 13.0 ps of their clock's mean, the worst clock pin slew
@@ -75,18 +76,21 @@ port registers within 13.0 ps of their clock's mean, the worst clock pin slew
 bench 11.419 cycles a quote against the goal of 12, hold at TT 7.9 ps, setup at
 FF +202 ps, and leakage 1.0 mW of the 45.0 mW, of which the macros draw 34.8 mW.
 
-The worst hold path runs from ``scan_in[2]`` to the scan input of
-``u_dispatch.entries[2].remaining[0]``, the first flop of chain 2, in the
-functional mode at FF. Its input delay counts from the register nearest the
-mean arrival, whose clock is taken early by the 5% derate while the capturing
-flop's is taken late, which costs about 15 ps of the path's 29 ps::
+The worst hold path of both runs is a scan input port into the scan input of
+the first flop of its chain, in the functional mode at FF (``scan_in[2]`` to
+``u_dispatch.entries[2].remaining[0]`` in the third run, ``scan_in[6]`` to
+``u_solver.u_high_slope_coef.value[25]`` in the fourth). The input delay counts
+from the register nearest the mean arrival, whose clock is taken early by the
+5% derate while the capturing flop's is taken late, which costs about 15 ps of
+the path's 34 ps. From the fourth run::
 
-    0.1428 v input external delay
-    0.1714 v u_dispatch.entries[2].remaining[0]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
-    0.1575 ^ u_dispatch.entries[2].remaining[0]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
-    0.0080    0.1655   clock uncertainty
-    0.0034    0.1688   library hold time
-    0.0026   slack (MET)
+    0.1426 ^ u_solver.slots[1].u_tick.value[59]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+    0.1426 v input external delay
+    0.1765 v u_solver.u_high_slope_coef.value[25]$_SDFF_PP0_/SI (SDFHx1_ASAP7_75t_R)
+    0.1637 ^ u_solver.u_high_slope_coef.value[25]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_R)
+    0.0080    0.1717   clock uncertainty
+    0.0020    0.1737   library hold time
+    0.0028   slack (MET)
 
 The route stage read 8.8 ps of hold at FF on the same layout, so the stage's
 extraction is about 6 ps kinder than sign-off's at FF. The larger margin did
