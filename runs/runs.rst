@@ -1,6 +1,10 @@
 Runs
 ====
 
+The RTL was frozen at commit ``fa25f1f``, whose routed layout passed the
+full sign-off in its fourth run. The outline is fixed with it: a die of
+216.594 by 154.710 um around a core of 214.43 by 152.55 um.
+
 Each row is a run that decided something, with its record beside this file.
 Setup WNS and TNS are at SS, and hold is the worst over the corners and modes
 that the run timed. Stage figures are on estimated or extracted wires as the
