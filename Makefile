@@ -37,7 +37,7 @@ define input_sum
 endef
 
 # run a stage with its log, show its progress lines, and tell its time
-PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Clock tree|Routing|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
+PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Clock tree|Routing|Leakage|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
 define run_stage
 	@echo "$(1): started, log in $(FLOW)/$(1).log"
 	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW)/$(1).log | awk '/$(PROGRESS)/ { print; fflush() }' \
@@ -90,12 +90,13 @@ $(FLOW)/picture.sum: FORCE | $(FLOW)/place.odb
 $(FLOW)/place.png: $(FLOW)/picture.sum
 	$(call run_stage,picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/place.def PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl)
 
-# clock tree, routing and stream
+# clock tree, routing, leakage recovery and stream
 
-.PHONY: cts route gds signoff views
+.PHONY: cts route leakage gds signoff views
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
+leakage: $(FLOW)/leakage.odb
 gds: $(FLOW)/final/$(TOP).gds
 
 $(FLOW)/cts.sum: FORCE | $(FLOW)/place.odb
@@ -110,7 +111,14 @@ $(FLOW)/route.sum: FORCE | $(FLOW)/cts.odb
 $(FLOW)/route.odb: $(FLOW)/route.sum
 	$(call run_stage,route,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/route.tcl)
 
-$(FLOW)/gds.sum: FORCE | $(FLOW)/route.odb
+# The leakage recovery writes the final DEF and netlist, which the stream, sign-off and views read.
+$(FLOW)/leakage.sum: FORCE | $(FLOW)/route.odb
+	$(call input_sum,$(FLOW)/route.odb flow/setup.tcl flow/reports.tcl flow/leakage.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(FLOW)/leakage.odb: $(FLOW)/leakage.sum
+	$(call run_stage,leakage,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/leakage.tcl)
+
+$(FLOW)/gds.sum: FORCE | $(FLOW)/leakage.odb
 	$(call input_sum,$(FLOW)/final/$(TOP).def flow/stream.py,$(shell $(KLAYOUT) -v))
 
 # The kit ships no layout of the SRAM macros, so their cells stay empty in the GDS.
@@ -122,7 +130,7 @@ $(FLOW)/final/$(TOP).gds: $(FLOW)/gds.sum
 .PHONY: route-picture
 route-picture: $(FLOW)/route.png
 
-$(FLOW)/route_picture.sum: FORCE | $(FLOW)/route.odb
+$(FLOW)/route_picture.sum: FORCE | $(FLOW)/leakage.odb
 	$(call input_sum,$(FLOW)/final/$(TOP).def flow/picture.tcl,)
 
 $(FLOW)/route.png: $(FLOW)/route_picture.sum

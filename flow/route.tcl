@@ -87,12 +87,10 @@ global_connect
 check_placement -verbose
 source [file join [file dirname [info script]] check_supply.tcl]
 
-# Write the database before extraction, which drops the router's patches.
-file mkdir $build/final
+# Write the database before extraction, which drops the router's patches. The final DEF and netlist
+# come from the leakage recovery.
 write_db $build/route.odb
 write_def $build/route.def
-write_def $build/final/$top.def
-write_verilog -remove_cells $filler_masters $build/final/$top.v
 
 # report on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

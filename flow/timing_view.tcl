@@ -4,7 +4,7 @@ set stage views
 set corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/route.odb
+read_db $build/leakage.odb
 set views $::env(VIEWS_DIR)
 set corner [lindex $corners 0]
 set ::clock_tree_built 1

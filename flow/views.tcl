@@ -4,7 +4,7 @@ set stage views
 set corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/route.odb
+read_db $build/leakage.odb
 set views $::env(VIEWS_DIR)
 set ::clock_tree_built 1
 

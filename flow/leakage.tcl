@@ -1,0 +1,183 @@
+# Leakage recovery
+
+# The TT corner is loaded for the leakage report alone. Its scenes time too, which only adds to the
+# checks below, since TT is never the worst corner for setup and seldom for hold.
+set stage leakage
+set corners {ss ff tt}
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_modes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# threshold census
+# Tap, fill and decap cells exist in one flavor only or carry no logic, so they are left out, as the
+# layout measurements leave them out.
+set physical_only {^(TAPCELL|FILLER|DECAP)}
+proc census {label} {
+  global block physical_only
+  set counts [dict create SL 0 L 0 R 0 other 0]
+  set total 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp $physical_only [$master getName]]} continue
+    incr total
+    if {[regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavor]} {
+      dict incr counts $flavor
+    } else {
+      dict incr counts other
+    }
+  }
+  set shares {}
+  foreach flavor {SL L R} {
+    dict set shares $flavor [expr {100.0 * [dict get $counts $flavor] / $total}]
+  }
+  puts [format "Leakage: %s census of %d cells: SLVT %d (%.1f%%), LVT %d (%.1f%%), RVT %d (%.1f%%), other %d" \
+    $label $total [dict get $counts SL] [dict get $shares SL] [dict get $counts L] [dict get $shares L] \
+    [dict get $counts R] [dict get $shares R] [dict get $counts other]]
+  return $shares
+}
+
+# standard-cell leakage at TT
+# The macros have one typical view, so their leakage is the same at every corner and is left out.
+proc cell_leakage {label} {
+  with_output_to_variable text { report_power -scene tt -digits 4 }
+  set leakage 0.0
+  set groups 0
+  foreach line [split $text "\n"] {
+    if {[regexp {^(Sequential|Combinational|Clock)\s+\S+\s+\S+\s+(\S+)} $line -> group value]} {
+      set leakage [expr {$leakage + $value}]
+      incr groups
+    }
+  }
+  if {$groups != 3} { error "Leakage: the power report at TT has $groups of the 3 cell groups" }
+  puts [format "Leakage: %s TT standard-cell leakage %.2f uW" $label [expr {$leakage * 1e6}]]
+  return $leakage
+}
+
+# the worst setup and hold slack over the pins of a cell, in every scene
+proc cell_slacks {cell} {
+  set setup 1e30
+  set hold 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set max [get_property $pin slack_max]
+    set min [get_property $pin slack_min]
+    if {[string is double -strict $max]} { set setup [expr {min($setup, $max)}] }
+    if {[string is double -strict $min]} { set hold [expr {min($hold, $min)}] }
+  }
+  list $setup $hold
+}
+
+puts "Leakage: before recovery"
+set shares_before [census before]
+set leakage_before [cell_leakage before]
+report_scenes "Leakage: before"
+set hold_start [sta::worst_slack -min]
+
+# list the cells that may change flavor
+# Cells that drive a clock net and the clock gates stay as they are, because a slower clock buffer
+# moves the arrival at its flops and can break hold anywhere below it.
+set next_flavor {SL L L R}
+set candidates {}
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || [regexp $physical_only $name] || [string match ICG* $name]} continue
+  if {![regexp {_ASAP7_75t_(SL|L)$} $name]} continue
+  set clock_driver 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
+  }
+  if {!$clock_driver} { lappend candidates $cell }
+}
+puts "Leakage: [llength $candidates] SLVT and LVT cells may change flavor"
+
+# swap by slack
+# Each pass moves every cell one flavor up whose setup slack exceeds the margin by the pass's guard
+# and whose hold slack stays at the floor, then times again and puts back the cells of this pass that
+# fell below either. A cell that was put back is not tried again. The guard falls from pass to pass,
+# so cells with much slack go first and the tight paths see few changes at once.
+set setup_margin 15.0
+set hold_floor [expr {min($hold_start, 10.0)}]
+set frozen [dict create]
+foreach guard {200 100 60 30 15 5 0 0} {
+  set swapped {}
+  foreach cell $candidates {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[dict exists $frozen [$inst getName]]} continue
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base flavor]} continue
+    lassign [cell_slacks $cell] setup hold
+    if {$setup < $setup_margin + $guard || $hold < $hold_floor} continue
+    set target [$db findMaster $base[dict get $next_flavor $flavor]]
+    if {$target eq "NULL"} continue
+    set previous [$inst getMaster]
+    if {![$inst swapMaster $target]} continue
+    lappend swapped [list $cell $previous]
+  }
+
+  # put back the cells that lost too much
+  set restored 0
+  while {1} {
+    set kept {}
+    set failing 0
+    foreach entry $swapped {
+      lassign $entry cell previous
+      lassign [cell_slacks $cell] setup hold
+      if {$setup < $setup_margin || $hold < $hold_floor} {
+        set inst [sta::sta_to_db_inst $cell]
+        $inst swapMaster $previous
+        dict set frozen [$inst getName] 1
+        incr failing
+      } else {
+        lappend kept $entry
+      }
+    }
+    set swapped $kept
+    incr restored $failing
+    if {$failing == 0} break
+  }
+  puts [format "Leakage: guard %d ps: %d cells swapped, %d put back, setup WNS %.1f ps, hold WNS %.1f ps" \
+    $guard [expr {[llength $swapped] + $restored}] $restored [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+# report after recovery
+puts "Leakage: after recovery"
+set shares_after [census after]
+set leakage_after [cell_leakage after]
+puts [format "Leakage: TT standard-cell leakage from %.2f uW to %.2f uW (%.1f%% less)" \
+  [expr {$leakage_before * 1e6}] [expr {$leakage_after * 1e6}] [expr {100.0 * (1 - $leakage_after / $leakage_before)}]]
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format end -digits 1
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_scenes "Leakage: after"
+check_port_registers "Leakage" 30
+
+# judge the result
+# Setup may end below the swap margin only where it started below it, and never below 10 ps at SS.
+set setup_end [sta::worst_slack -max]
+set hold_end [sta::worst_slack -min]
+set problems {}
+if {$setup_end < 10.0} { lappend problems [format "setup WNS %.1f ps is below 10 ps" $setup_end] }
+if {$hold_end < 0.0 || $hold_end < $hold_floor - 0.5} {
+  lappend problems [format "hold WNS %.1f ps is below the floor of %.1f ps" $hold_end $hold_floor]
+}
+if {[dict get $shares_after SL] > 35.0} { lappend problems "SLVT share is over 35%" }
+if {[dict get $shares_after R] < 30.0} { lappend problems "RVT share is under 30%" }
+if {[llength $problems] > 0} { error "Leakage: [join $problems {, }]" }
+
+# write the recovered layout
+# The flavors share their footprints and pins, so the routing stays as it is. The layout is written
+# after extraction because the extraction here leaves the wiring unchanged (a DEF written after it
+# matched route.def).
+file mkdir $build/final
+write_db $build/leakage.odb
+write_def $build/final/$top.def
+write_verilog -remove_cells $filler_masters $build/final/$top.v
