@@ -34,9 +34,12 @@ M7 to M9 at 10.8 um                   route         +23.2      0         +8.4   
 third full sign-off, PASS             sign-off      +29.8      0         +2.6        0         0           11,384
 hold margin 15 ps on global routes    route         +22.4      0         +8.8        0         0 router    11,676
 fourth full sign-off, PASS            sign-off      +30.1      0         +2.8        0         0           11,542
+Vt swap by slack (Leakage             leakage       +14.7      0         +8.8        not run   not run     not read
+recovery)
+fifth full sign-off, PASS             sign-off      +18.8      0         +2.8        0         0           11,542
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
-1 s, placement 8 s, clock tree 228 s, route 53 s and GDS stream 11 s. The full
-sign-off took 16 minutes and the own checks after it 5 minutes. The views take
-21 s and the two pictures of the routed layout 9 s.
+1 s, placement 8 s, clock tree 228 s, route 45 s, leakage recovery 433 s and
+GDS stream 11 s. The full sign-off took 17 minutes and the own checks after it
+5 minutes. The views take 21 s and the two pictures of the routed layout 9 s.

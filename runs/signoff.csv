@@ -5,11 +5,11 @@ pricing_engine,core_area_um2,32711.9
 pricing_engine,die_area_um2,33509.3
 pricing_engine,excepted_endpoints,1442
 pricing_engine,exceptions,8
-pricing_engine,hold_slack_ns,0.002825
+pricing_engine,hold_slack_ns,0.002811
 pricing_engine,max_delays_ns,0.97
 pricing_engine,period_ns,0.97
-pricing_engine,power_mw,44.9916
-pricing_engine,setup_slack_ns,0.03009
+pricing_engine,power_mw,44.8387
+pricing_engine,setup_slack_ns,0.018835
 pricing_engine,synth_cells,62119
 pricing_engine,timed_endpoints,53050
 pricing_engine,wire_length_um,472543
