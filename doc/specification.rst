@@ -197,4 +197,6 @@ Once timing closes, leakage is recovered on the closed database by swapping
 cells between threshold flavors, to at most 35% SLVT and at least 30% RVT of the
 cells, with LVT unrestricted. The recovered database must still meet every
 timing target at both corners. The lane loop and the reciprocal passes are where
-SLVT will concentrate.
+SLVT concentrates. The flow's leakage stage does this between routing and the
+stream, and its run record gives the census and the TT leakage before and
+after.

@@ -8,7 +8,9 @@ Four full sign-off runs were made on the routed layout, each with
 The third and the fourth gave SIGNOFF PASS with 28 checks passed. Frozen,
 antenna, rebuilt, levels and faults had nothing to judge, and the record check
 wrote ``runs/signoff.csv`` (those runs were made with ``SIGNOFF_ARGS=--record``).
-The fourth run's layout is the one that the flow now builds.
+The fourth run's layout was the one that the flow built until the leakage
+recovery stage was added between routing and the stream (run record Leakage
+recovery, fifth run).
 
 First run
 ---------
