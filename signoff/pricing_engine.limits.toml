@@ -99,3 +99,14 @@ macro_mw.fakeram7_128x64 = 1.5
 [[goal]]
 figure = "bench_cycles_per_quote"
 max = 12.0
+
+# Outline fixed at RTL freeze: a 1.4:1 rectangle sized for 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 33510.0
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.39
+max = 1.41
