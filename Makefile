@@ -146,7 +146,7 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 
 signoff: signoff-command signoff-checks
 
-signoff-command: $(FLOW)/final/$(TOP).gds
+signoff-command: $(FLOW)/final/$(TOP).gds views
 	$(call run_stage,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
 
 signoff-checks: $(FLOW)/final/$(TOP).gds
@@ -154,13 +154,35 @@ signoff-checks: $(FLOW)/final/$(TOP).gds
 	  MEASURE_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef MEASURE_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
 
 # hand-off views
-# Each Liberty view comes from a session with its one corner.
-views: $(FLOW)/final/$(TOP).gds
-	@mkdir -p $(VIEWS)
+# Each Liberty view comes from a session with its one corner, and its output arcs are then corrected
+# by the flat times of that session.
+VIEWS_WORK := $(FLOW)/views
+VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _ss.lib _ff.lib) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+
+views: $(VIEWS)/$(TOP)_ff.lib
+
+$(FLOW)/views.sum: FORCE | $(FLOW)/final/$(TOP).gds
+	$(call input_sum,$(FLOW)/leakage.odb $(FLOW)/final/$(TOP).gds flow/setup.tcl flow/views.tcl flow/timing_view.tcl \
+	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(VIEWS)/$(TOP)_ff.lib: $(FLOW)/views.sum
+	@rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(FLOW)/final/$(TOP).gds $(VIEWS)/$(TOP).gds
 	$(call run_stage,views,VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/views.tcl)
-	$(call run_stage,views_ss,VIEWS_DIR=$(VIEWS) VIEW_CORNER=ss FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/timing_view.tcl)
-	$(call run_stage,views_ff,VIEWS_DIR=$(VIEWS) VIEW_CORNER=ff FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+	$(call run_stage,views_ss,VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=ss FLOW_THREADS=$(PNR_THREADS) \
+	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+	$(PYTHON) flow/adjust_view.py --model $(VIEWS_WORK)/$(TOP)_ss.lib --arrivals $(VIEWS_WORK)/$(TOP)_ss_outputs.csv \
+	  --corner ss --out $(VIEWS)/$(TOP)_ss.lib
+	$(call run_stage,views_ff,VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=ff FLOW_THREADS=$(PNR_THREADS) \
+	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+	$(PYTHON) flow/adjust_view.py --model $(VIEWS_WORK)/$(TOP)_ff.lib --arrivals $(VIEWS_WORK)/$(TOP)_ff_outputs.csv \
+	  --corner ff --out $@
+
+# The responder integrates from the committed abstract and timing views, which the sign-off compares
+# with the ones just built.
+.PHONY: commit-views
+commit-views: views
+	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib views/
 
 early: $(FLOW)/place.odb
 	$(call run_stage,early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out $(EARLY_OUT))
