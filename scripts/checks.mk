@@ -29,3 +29,65 @@ measure:
 	@mkdir -p build/checks
 	MEASURE_DEF=$(CHECK_DEF) MEASURE_SDC=$(MEASURE_SDC) MEASURE_SPEF_SS=$(MEASURE_SPEF_SS) \
 	  MEASURE_SPEF_FF=$(MEASURE_SPEF_FF) $(MEASURE_TOOL) scripts/measure.tcl 2>&1 | tee build/checks/measure.log
+
+# Hand-off views against the final layout
+# Each part reads the views in VIEWS and the final database, and none rebuilds them, so that a
+# damaged view fails here. Conditions are clock and data slews in ps and output loads in fF.
+CHECK_VIEWS ?= build/checks/views
+VIEW_CONDITIONS ?= 40/46.08 80/92.16 0/46.08 10/5
+VIEW_TOLERANCE_PS ?= 1.5
+VIEW_TOLERANCE_PCT ?= 0.5
+
+.PHONY: check-views check-views-liberty check-views-lef check-views-netlist check-views-sdc
+
+check-views: check-views-liberty check-views-lef check-views-netlist check-views-sdc
+
+check-views-liberty:
+	@mkdir -p $(CHECK_VIEWS)
+	@for corner in ss ff; do \
+	  VIEWS_DIR=$(VIEWS) VIEW_CORNER=$$corner CHECK_OUT=$(CHECK_VIEWS)/flat_$$corner.csv CHECK_CONDITIONS="$(VIEW_CONDITIONS)" \
+	    FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) scripts/views_port_timing.tcl > $(CHECK_VIEWS)/flat_$$corner.log 2>&1 \
+	    || { tail -n 20 $(CHECK_VIEWS)/flat_$$corner.log; echo "FAIL: liberty $$corner: flat timing did not run"; exit 1; }; \
+	  grep "^Views check" $(CHECK_VIEWS)/flat_$$corner.log; \
+	done
+	@status=0; for corner in ss ff; do \
+	  $(PYTHON) scripts/check_views.py liberty --liberty $(VIEWS)/$(TOP)_$$corner.lib --flat $(CHECK_VIEWS)/flat_$$corner.csv \
+	    --corner $$corner --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT) \
+	    --table $(CHECK_VIEWS)/liberty_$$corner.rst > $(CHECK_VIEWS)/liberty_$$corner.txt || status=1; \
+	  grep -v "^PASS" $(CHECK_VIEWS)/liberty_$$corner.txt; \
+	done; exit $$status
+
+check-views-lef:
+	@mkdir -p $(CHECK_VIEWS)
+	$(PYTHON) scripts/check_views.py lef --lef $(VIEWS)/$(TOP).lef --def $(FLOW)/final/$(TOP).def | tee $(CHECK_VIEWS)/lef.txt
+
+check-views-netlist:
+	@mkdir -p $(CHECK_VIEWS)
+	@rm -f $(CHECK_VIEWS)/equivalence.pass
+	$(EQUIVALENCE) --design $(DESIGN_JSON) --netlist $(VIEWS)/$(TOP).v --stages $(FLOW)/synth/stages \
+	  --out $(CHECK_VIEWS)/equivalence --pass $(CHECK_VIEWS)/equivalence.pass --threads $(EQUIV_THREADS) \
+	  2>&1 | tee $(CHECK_VIEWS)/equivalence.log | grep -E "^(PASS|FAIL)|$(TOOL_PROGRESS)" || true
+	@test -f $(CHECK_VIEWS)/equivalence.pass && echo "PASS: netlist: the hand-off netlist equals the RTL with scan_en low" \
+	  || { echo "FAIL: netlist: the hand-off netlist was not proved equal to the RTL"; exit 1; }
+
+check-views-sdc:
+	@mkdir -p $(CHECK_VIEWS) && rm -rf $(CHECK_VIEWS)/sdc_* $(CHECK_VIEWS)/session
+	@for mode in func shift; do \
+	  CHECK_SOURCE=flow CHECK_MODE=$$mode CHECK_OUT=$(CHECK_VIEWS)/sdc_flow_$$mode.csv FLOW_THREADS=$(PNR_THREADS) \
+	    $(PLACE_AND_ROUTE) scripts/views_sdc_timing.tcl > $(CHECK_VIEWS)/sdc_flow_$$mode.log 2>&1 \
+	    || { tail -n 20 $(CHECK_VIEWS)/sdc_flow_$$mode.log; echo "FAIL: sdc: flow timing of $$mode did not run"; exit 1; }; \
+	  grep "^Views check" $(CHECK_VIEWS)/sdc_flow_$$mode.log; \
+	done
+	@mkdir -p $(CHECK_VIEWS)/session && \
+	  cp $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/func.sdc $(VIEWS)/shift.sdc $(CHECK_VIEWS)/session/
+	@for mode in func shift; do for corner in ss ff; do \
+	  ( cd $(CHECK_VIEWS)/session && CHECK_SOURCE=views CHECK_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=. \
+	    CHECK_OUT=sdc_views_$${mode}_$$corner.csv FLOW_THREADS=$(PNR_THREADS) \
+	    $(PLACE_AND_ROUTE) $(CURDIR)/scripts/views_sdc_timing.tcl > sdc_views_$${mode}_$$corner.log 2>&1 ) \
+	    || { tail -n 20 $(CHECK_VIEWS)/session/sdc_views_$${mode}_$$corner.log; \
+	         echo "FAIL: sdc: the views' $$mode constraints did not time at $$corner"; exit 1; }; \
+	  grep "^Views check: views" $(CHECK_VIEWS)/session/sdc_views_$${mode}_$$corner.log; \
+	done; done
+	$(PYTHON) scripts/check_views.py sdc --slacks $(CHECK_VIEWS)/sdc_flow_*.csv $(CHECK_VIEWS)/session/sdc_views_*.csv \
+	  --logs $(CHECK_VIEWS)/session/sdc_views_*.log --sdc $(VIEWS)/func.sdc $(VIEWS)/shift.sdc \
+	  --tolerance-ps $(VIEW_TOLERANCE_PS) | tee $(CHECK_VIEWS)/sdc.txt

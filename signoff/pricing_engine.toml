@@ -7,6 +7,19 @@ synth = "build/flow/synth/pricing_engine.v"
 def = "build/flow/final/pricing_engine.def"
 gds = "build/flow/final/pricing_engine.gds"
 
+# Hand-off views, which make views rebuilds before every run
+[[rebuilt]]
+committed = "views/pricing_engine.lef"
+built = "build/views/pricing_engine.lef"
+
+[[rebuilt]]
+committed = "views/pricing_engine_ss.lib"
+built = "build/views/pricing_engine_ss.lib"
+
+[[rebuilt]]
+committed = "views/pricing_engine_ff.lib"
+built = "build/views/pricing_engine_ff.lib"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
