@@ -1,5 +1,5 @@
 # Pricing engine sign-off configuration
-include = "signoff/pricing_engine.limits.toml"
+include = ["signoff/pricing_engine.limits.toml", "signoff/faults.toml"]
 design = "design.json"
 
 [files]
