@@ -34,10 +34,12 @@ port                dir   width  edge   clock     use
 ==================  ====  =====  =====  ========  ==================================
 
 A transfer on the request or quote port takes place in a cycle where valid and
-ready are both high at the rising edge of ``clk``. A tick is taken in every
-cycle where ``tick_valid`` is high, at most one in 1,024 cycles. In the RTL the
-scan outputs are tied low and the scan inputs are unused until the flow stitches
-the chains.
+ready are both high at the rising edge of ``clk``. Once ``quote_valid`` is high,
+it stays high and ``quote_data`` holds until the quote is transferred, unless a
+main reset closes the port. While ``quote_valid`` is low, ``quote_data`` carries
+no quote and can change in any cycle. A tick is taken in every cycle where
+``tick_valid`` is high, at most one in 1,024 cycles. In the RTL the scan outputs
+are tied low and the scan inputs are unused until the flow stitches the chains.
 
 Request record
 --------------

@@ -3,9 +3,9 @@ Verification
 
 The engine is verified at its ports by one self-checking testbench, written
 from the Interface and Arithmetic chapters, against the reference model
-``pricing_model``. Unit tests cover each unit against the same model, and three
+``pricing_model``. Unit tests cover each unit against the same model, and four
 short scripts cover what the sign-off command does not: reset from unknown
-state, the scan chains and the layout measurements.
+state, the scan chains, the layout measurements and the floorplan.
 
 Testbench
 ---------
@@ -18,7 +18,11 @@ request during a tick of its benchmark, a request racing a terms write), it
 accepts exactly the outcomes that the chapter allows. Counters are read by the
 ring and checked against windows at busy times and exactly at quiet points.
 Every run checks in every cycle that no port transfers while the logic behind
-it is in reset.
+it is in reset, and that a quote held back by ``quote_ready`` keeps
+``quote_valid`` high and ``quote_data`` unchanged until its transfer. The hold
+check fails on RTL whose quote output register loads in every cycle, which the
+sign-off's ``faults`` check plants on every full run
+(``tests/faults/quote_output_gate_open.patch``).
 
 ==============================  ================================================================
 run                             what it covers
@@ -48,21 +52,37 @@ run                             what it covers
 Coverage and mutants
 --------------------
 
-The sign-off run of the routed layout (fourth run of the run record ``signoff_full``) measured
+The bench, coverage and mutants run of signoff on the frozen RTL measured
 99.3% of lines and 97.7% of branches, and caught 27 of 30 mutants over all
 modules and 19 of 20 in control logic. Four mutants survive, and no test at the
 ports can tell them from the design:
 
 - ``u_dispatch.accrued_rounded[32]`` stuck at 0 removes the saturation of the
-  accrued field. The accrued interest is below the coupon per period, which is
-  below 2^40 - 2^16, so the rounded field never reaches 2^32.
+  accrued field. An accrued fraction of 1 or more is a terms error, so the
+  accrued interest is below the coupon per period, which is at most
+  2^40 - 2^16. The rounded field therefore stays below 2^32 - 2^8 for every
+  input, a reciprocal that does not match the length included.
 - The reset value of ``u_ring.replace_left`` changed from 0 to 1 counts down
-  before any word can reach the node's output, because the port opens a cycle
-  after the logic leaves reset.
-- ``u_ring.u_acknowledge_sync.stage2`` inverted inverts both sides of the
-  acknowledge edge detector, which then sees the same edges.
-- The clock gate of the quote output's price register held open loads the
-  register in cycles where nothing reads it.
+  in the first cycle after the ring reset. The reset empties the node's word
+  pipeline and the port keeps it empty for one more cycle, so the pipeline's
+  last stage stays empty through the reset and for four cycles after it, and
+  the output register writes zero while that stage is empty.
+- ``u_ring.u_acknowledge_sync.stage2`` inverted inverts both inputs of the
+  acknowledge edge detector, its only reader, which then sees the same edges.
+  The ring reset clears the node's state before an edge can act.
+- ``u_quote.rounding[0].u_result_gate.enable`` stuck at 1 holds open the clock
+  gate of the quote output's price register for lane 0. Outside a main reset an
+  entry reads that register only in the cycle after a load. In a main reset
+  every entry loads it in every cycle, and the mutant changes the price of the
+  head entry for one cycle, which reaches ``quote_data`` a cycle later with
+  ``quote_valid`` low. A port trace of three runs (``random`` seed 1, ``resets``
+  seed 6 and ``edges`` seed 8), made once outside the project's tests on a copy
+  of the RTL with this change, differed
+  from the design's only in ``quote_data`` during main resets. The Interface
+  chapter leaves ``quote_data`` free while ``quote_valid`` is low, where the RTL
+  shows whichever entry the output queue points at, and the sign-off does not
+  let the bench reach inside the design, so the hold check of held quotes cannot
+  see this mutant either.
 
 Unit tests
 ----------
@@ -92,22 +112,60 @@ test                      what it covers
 Own checks
 ----------
 
-=====================  ===================================================================
-check                  what it does
-=====================  ===================================================================
-``make xprop``         starts the RTL from all-unknown state in the four-state simulator,
-                       applies both resets at their minimum length in three orders, and
-                       checks that no control output is unknown afterwards;
-                       ``make xprop-netlist`` runs it on a netlist
-``make scan-sim``      traces the 16 chains from ``scan_in`` to ``scan_out`` in the
-                       netlist and shifts a marker and a 96-bit pattern through each
-``make measure``       utilization, the Vt census against its limits, chain lengths, and
-                       the clock insertion and skew at SS and FF once a tree exists
-=====================  ===================================================================
+========================  ==================================================================
+check                     what it does
+========================  ==================================================================
+``make xprop``            starts the RTL from all-unknown state in the four-state simulator,
+                          applies both resets at their minimum length in three orders, and
+                          checks that no control output is unknown afterwards;
+                          ``make xprop-netlist`` runs it on a netlist
+``make scan-sim``         traces the 16 chains from ``scan_in`` to ``scan_out`` in the
+                          netlist and shifts a marker and a 96-bit pattern through each
+``make measure``          utilization, the Vt census against its limits, chain lengths, and
+                          the clock insertion and skew at SS and FF once a tree exists
+``make check-floorplan``  holds the floorplan and placed DEFs to the outline, the macro rows
+                          and halos, the pin edges and layers, and the chains
+``make check-views``      holds the hand-off views to the final database: the timing views
+                          to flat timing, the LEF to the DEF, the netlist to the RTL by
+                          equivalence, and the written constraints to the flow's worst
+                          slacks in a fresh session
+========================  ==================================================================
 
-Each was seen to fail on a bad input: a removed reset of ``quote_valid``, a cut
-reset synchronizer, two swapped chain links, a cut chain, and an all-SLVT
-layout.
+The sign-off's ``faults`` check runs each own check on a clean copy of the
+project and its build, plants a bad input in another copy, and passes only if
+the check then fails with the message given in ``signoff/faults.toml``. The
+reset X check runs on the patched RTL, the netlist checks on the final netlist,
+the measurements and the floorplan check on the placed DEF, and the views check
+on the views of the final database. Every fault is planted in every full
+sign-off run, except the damaged hand-off netlist, whose equivalence run takes
+about two minutes in each copy and is planted only in the release run. The
+floorplan check
+is run as its script, because its make target depends on the placement stage,
+which a copy would redo.
+
+========================  =============================================  =============================
+check                     planted fault                                  file under ``tests/faults``
+========================  =============================================  =============================
+``make xprop``            the reset of ``quote_valid`` removed           ``quote_valid_reset.patch``
+``make xprop-netlist``    the second stage of the main reset             ``damage_netlist.py``
+                          synchronizer left without input                (``cut-reset``)
+``make scan-sim``         the scan inputs of the flops a quarter and     ``damage_netlist.py``
+                          three quarters down chain 5 swapped            (``swap-links``)
+``make scan-sim``         chain 5 cut half way down                      ``damage_netlist.py``
+                                                                         (``cut-chain``)
+``make measure``          every cell of the placed DEF moved to SLVT     ``damage_def.py``
+                                                                         (``all-slvt``)
+``make check-floorplan``  ``quote_valid`` moved onto the west edge of    ``damage_def.py``
+                          the placed DEF                                 (``move-pin``)
+``make check-views``      ``quote_valid`` moved 2 um along the east      ``damage_view.py``
+                          edge of the LEF                                (``move-pin``)
+``make check-views``      20 ps added to the setup table of              ``damage_view.py``
+                          ``req_valid`` in the SS view                   (``change-arc``)
+``make check-views``      one AND gate of the hand-off netlist turned    ``damage_view.py``
+                          into an OR gate                                (``swap-gate``)
+``make check-views``      ``scan_in[6]`` misnamed in the functional      ``damage_view.py``
+                          constraints                                    (``rename-port``)
+========================  =============================================  =============================
 
 Known weaknesses
 ----------------
@@ -119,8 +177,8 @@ Known weaknesses
   and odd ones in the other, so neither run alone covers every cycle.
 - No test drops a tick (which needs ticks faster than the stated rate), fails a
   tick on ``Q = 0``, or reaches the accrued field's saturation.
-- Output data is not checked while its valid is low, and the scan inputs are
-  tied low in every run.
+- Output data is not checked while its valid is low, where the Interface
+  chapter leaves it free, and the scan inputs are tied low in every run.
 - The random start state depends on the simulator's ``+verilator+rand+reset+2``
   plusarg.
 - The reset X check drives only one bond and one benchmark, and the
@@ -128,3 +186,16 @@ Known weaknesses
   on the RTL, which the netlist run and the testbench's hang checks cover.
 - The scan simulation is zero-delay, so shift hold races are left to the
   sign-off timing of the ``shift`` mode.
+- The planted fault of the layout measurements runs on the placed DEF,
+  because the final DEF needs the sign-off's parasitics, which a full run
+  writes into the output folder that it empties first. The clock insertion and
+  skew items therefore have no planted fault.
+- Two swapped links are caught by the chain trace of ``make scan-sim``, not by
+  its shift simulation, which follows the traced order.
+- The output arcs of the timing views are corrected by flat times of the
+  session that writes them, at a 40 ps clock slew and a 46.08 fF load, so the
+  views check compares them independently only at its other conditions.
+- The views check compares the timing views at four slew and load conditions,
+  not over their whole tables. Its largest difference on an input is the setup
+  of ``scan_in[14]`` against ``clk`` at clock slews of 40 ps and more, where the
+  view is 1.1 ps short of flat timing.

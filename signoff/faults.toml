@@ -70,7 +70,14 @@ name = "views_swapped_gate"
 build = "python3 tests/faults/damage_view.py build/views/pricing_engine.v swap-gate"
 command = "make check-views-netlist"
 says = "FAIL: netlist: the hand-off netlist was not proved equal to the RTL"
-needs = ["build/views/pricing_engine.v", "build/flow/synth/stages"]
+# The proof takes its hints from the synthesis stages, so they are copied too.
+needs = ["build/views/pricing_engine.v", "build/flow/synth/stages/adders.v",
+ "build/flow/synth/stages/cells.v", "build/flow/synth/stages/clean.v", "build/flow/synth/stages/filled.v",
+ "build/flow/synth/stages/gathered.v", "build/flow/synth/stages/joined.v",
+ "build/flow/synth/stages/ladder.txt", "build/flow/synth/stages/mapped.v", "build/flow/synth/stages/merged.v",
+ "build/flow/synth/stages/picked.v", "build/flow/synth/stages/scanned.v", "build/flow/synth/stages/sized.v",
+ "build/flow/synth/stages/sums.v", "build/flow/synth/stages/swept.v", "build/flow/synth/stages/tidied.v",
+ "build/flow/synth/stages/words.v"]
 release = true
 
 [[fault]]
@@ -80,3 +87,9 @@ command = "make check-views-sdc"
 says = "FAIL: sdc: ./func.sdc read in sdc_views_func_ff.log with 1 warnings"
 needs = ["build/flow/leakage.odb", "build/views/pricing_engine.v", "build/views/pricing_engine.spef",
   "build/views/func.sdc", "build/views/shift.sdc"]
+
+# Quote hold check of the testbench
+[[fault]]
+name = "quote_output_gate_open"
+patch = "tests/faults/quote_output_gate_open.patch"
+fails = "bench"

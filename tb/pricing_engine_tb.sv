@@ -656,6 +656,9 @@ module pricing_engine_tb;
   int main_open_edge;
   bit main_late_reported;
   longint req_ready_low_cycles;
+  bit quote_held;
+  logic [127:0] quote_held_data;
+  longint quote_held_cycles;
 
   always @(posedge clk) begin
     real now;
@@ -729,6 +732,18 @@ module pricing_engine_tb;
       if (quote_data[13:12] != PRICED)
         void'(count_event(2, now, now + counter_lag_ns, 1'b0));
     end
+
+    // hold a quote that quote_ready kept back, unless a main reset closes the port
+    if (quote_held && rst_n) begin
+      quote_held_cycles++;
+      check(quote_valid, $sformatf("quote_valid fell without a transfer while quote_ready was low (%s)",
+                                   quote_text(quote_held_data)));
+      if (quote_valid && quote_data != quote_held_data)
+        fail($sformatf("quote_data changed without a transfer from %s to %s", quote_text(quote_held_data),
+                       quote_text(quote_data)));
+    end
+    quote_held = main_armed && rst_n && quote_valid && !quote_ready;
+    quote_held_data = quote_data;
 
     // tick port
     if (tick_valid) begin
@@ -907,11 +922,13 @@ module pricing_engine_tb;
 
   task automatic finish_run();
     if (mismatches == 0 && checks > 0) begin
-      progress($sformatf("%0d checks, %0d requests, %0d quotes", checks, requests_accepted, quotes_seen));
+      progress($sformatf("%0d checks, %0d requests, %0d quotes, %0d cycles with a quote held", checks, requests_accepted,
+                         quotes_seen, quote_held_cycles));
       $display("BENCH PASS");
     end
     else begin
-      progress($sformatf("%0d checks, %0d requests, %0d quotes; the first mismatches:", checks, requests_accepted, quotes_seen));
+      progress($sformatf("%0d checks, %0d requests, %0d quotes, %0d cycles with a quote held; the first mismatches:", checks,
+                         requests_accepted, quotes_seen, quote_held_cycles));
       foreach (first_mismatches[k])
         $display("  %s", first_mismatches[k]);
       $display("BENCH FAIL: %0d mismatches", mismatches);
@@ -955,6 +972,9 @@ module pricing_engine_tb;
     main_open_edge = 0;
     main_late_reported = 1'b0;
     req_ready_low_cycles = 0;
+    quote_held = 1'b0;
+    quote_held_data = '0;
+    quote_held_cycles = 0;
     for (int index = 0; index < 4096; index++) begin
       tag_reserved[index] = 1'b0;
       tag_dead[index] = 0.0;
