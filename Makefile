@@ -184,6 +184,17 @@ $(VIEWS)/$(TOP)_ff.lib: $(FLOW)/views.sum
 commit-views: views
 	cp $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/$(TOP)_ff.lib views/
 
+# drop with every other bump
+# The run keeps a checkerboard of each rail's pads and is an analysis for the chip's grid: the 2% limit
+# holds for the configured feed.
+IR_HALF_CONFIG ?= build/ir_half_feed/$(TOP)_half_feed.toml
+IR_HALF_OUT ?= build/signoff_ir_half
+
+.PHONY: ir-half-feed
+ir-half-feed: $(FLOW)/final/$(TOP).gds
+	$(PYTHON) scripts/half_feed.py --config $(SIGNOFF_CONFIG) --out $(IR_HALF_CONFIG)
+	signoff run $(IR_HALF_CONFIG) --only ir -v --out $(IR_HALF_OUT)
+
 early: $(FLOW)/place.odb
 	$(call run_stage,early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out $(EARLY_OUT))
 

@@ -8,31 +8,57 @@ on one register ring.
 Views
 -----
 
-``make views`` writes the hand-off views into ``build/views/``:
+``make views`` writes the hand-off views into ``build/views/`` from the final
+database, and ``make check-views`` checks them against it. The abstract and the
+two timing views that you integrate from are also committed in ``views/``, and
+every full sign-off run compares those with the ones just built.
 
-==========================  ===========================================
-view                        file
-==========================  ===========================================
-layout                      ``pricing_engine.gds``
-abstract                    ``pricing_engine.lef``
-timing, SS and FF           ``pricing_engine_ss.lib``, ``pricing_engine_ff.lib``
-netlist                     ``pricing_engine.v``
-parasitics                  ``pricing_engine.spef``
-constraints                 ``func.sdc``, ``shift.sdc``
-==========================  ===========================================
+==========================  ===================================================  =========
+view                        file                                                 committed
+==========================  ===================================================  =========
+layout                      ``pricing_engine.gds``                               no
+abstract                    ``pricing_engine.lef``                               yes
+timing, SS and FF           ``pricing_engine_ss.lib``, ``pricing_engine_ff.lib``  yes
+netlist                     ``pricing_engine.v``                                 no
+parasitics                  ``pricing_engine.spef``                              no
+constraints                 ``func.sdc``, ``shift.sdc``                          no
+==========================  ===================================================  =========
 
-The Liberty models are written from the routed layout, one corner a session,
-from constraints without the drivers of the engine's own budgets. Until the
-README says that the engine is signed off, treat every view as preliminary.
+Each Liberty view comes from a session that holds its one corner, times the
+layout with the hand-off SPEF and reads the functional constraints without
+their drivers. Keep the following in mind when you time the responder with
+them:
+
+- Setup and hold at the inputs already carry the engine's derates (5% on cells
+  and wires, 10% on the SRAMs). Clock-to-output arcs and the clock pins' tree
+  delays carry none, so give the engine's cell the chip's 5% derate as for any
+  other cell.
+- No arc holds clock uncertainty. The chip's constraints add their own.
+- ``rst_n`` and ``ring_rst_n`` have a setup arc, which is the recovery time of
+  the first reset synchronizer stage against the clock pin. The engine's own
+  constraints only bound each reset pin to one main period, and no hold arc is
+  given.
+- ``scan_in[0]`` is timed against ``ring_clk`` and the other scan inputs against
+  ``clk``, because chain 0 begins on ``ring_clk`` flops.
+- The written constraints carry the reference pins of the port budgets as
+  ``-reference_pin`` and read in a session that has only the views and the
+  kit's libraries.
+- Timing of the SRAM macros rests on their typical view, so every figure that
+  passes through a macro is an estimate.
+
+The views check holds the timing views to flat timing of the final database
+within 1.5 ps or 0.5%, whichever is larger. The run record of the hand-off
+views gives its tables.
 
 Placement
 ---------
 
 The macro is a rectangle 1.4 times as wide as it is tall, with its request and
 tick pins on the west edge, its quote pins on the east edge, and the ring and
-scan pins on the south edge. Signals use M1 to M7 inside the macro. Its supply
-pins are the M9 straps of its mesh, so you connect the chip's grid to the
-engine from M9 and above and keep other signals off M8 and M9 over it.
+scan pins on the south edge. Signals use M1 to M7 inside the macro, and its
+LEF obstructs M1 to M9 over the whole macro. Its supply pins are the M9 straps
+of its mesh, which you reach from the Pad layer as the Power section gives, and
+the chip routes nothing else over the engine.
 
 The four engines can stand in a column, west edges towards the RFQ decoder and
 east edges towards the quote encoder. The quote port is timed with a 10 fF load
@@ -63,9 +89,55 @@ refused count and repeat refused commands.
 Power
 -----
 
-The engine's static IR-drop limit is 2% of the supply, measured from its M9
-pins. The chip's grid above the engine adds its own drop, and the two must fit
-the chip's budget together.
+The engine's supply pins are the M9 straps of its mesh. Each strap is 1.6 um
+wide and runs from y = 1.071 um to y = 153.639 um, and the straps of the two
+rails alternate. Coordinates here are in the macro's own frame, with the origin
+at its lower-left corner.
+
+======  ================================  ======
+rail    strap centres, x (um)             straps
+======  ================================  ======
+VDD     10.08 + 10.8 k, k = 0 to 19       20
+VSS     6.48 + 10.8 k, k = 0 to 19        20
+======  ================================  ======
+
+Above M9 the kit's technology LEF has only the cut layer V9 and the routing
+layer Pad, with the via ``VIA9Pad`` and the generated via rule ``Pad_M9``. The
+engine's LEF has no shape on V9 or Pad, so the chip reaches the supply pins
+with pads on the Pad layer and V9 cuts down onto the straps.
+
+You feed each rail from 20 pads, each 16 um wide and centred on one M9 strap
+of its own rail, on a grid of 43.2 um by 38.7 um, with i = 0 to 4 and
+j = 0 to 3:
+
+======  ====================  =====================  ==================================
+rail    pad centre x (um)     pad centre y (um)      V9 onto the strap at least at y =
+======  ====================  =====================  ==================================
+VDD     10.08 + 43.2 i        9.68 + 38.7 j          the centre and 6 um to either side
+VSS     28.08 + 43.2 i        29.02 + 38.7 j         the centre and 6 um to either side
+======  ====================  =====================  ==================================
+
+The drop analysis places the third VSS row at 106.43 um and feeds each strap
+at the pad's centre and 6 um to either side. A 16 um pad also lies over the
+nearest straps of the other rail, which must get no V9 cut.
+
+Static IR drop must stay within 2% of the supply on each rail, measured from
+the M9 pins. The chip's pads and grid add their own drop, and the two must fit
+the chip's budget together. The 2% holds for the full feed above. With every
+other pad left out (a checkerboard that keeps the pads whose i + j is even),
+the drop rises to just under the limit:
+
+=================================  ==================  ==================
+feed                               VDD drop            VSS drop
+=================================  ==================  ==================
+20 pads a rail, 60 points          1.20%, 8.38 mV      1.46%, 10.2 mV
+10 pads a rail, 30 points          1.64%, 11.5 mV      1.91%, 13.3 mV
+=================================  ==================  ==================
+
+Both figures come from sign-off drop runs on the current layout, at the
+workload's 44.8 mW at TT with ideal supplies at the feed points (run record IR
+drop: feed margin). The half feed is an analysis of the margin and not a
+permitted feed.
 
 Scan
 ----
@@ -73,3 +145,33 @@ Scan
 The engine has 16 scan chains from ``scan_in`` to ``scan_out``, balanced within
 one flop. ``scan_en`` must be low in functional mode. Chip-level scan stitches
 the engines' chains in series or in parallel as its tester needs.
+
+The engine's constraints let a scan input change as early as the mean clock
+arrival at the engine's registers, with a minimum input delay of 0 from there,
+in the functional and the shift mode alike. At FF this leaves +2.8 ps of hold
+on ``scan_in[6]`` into the first flop of its chain, in both modes (fifth full
+sign-off), and the chip must not spend it. The FF timing view states the hold
+of each scan input against the engine's clock pin (``ring_clk`` for
+``scan_in[0]``, ``clk`` for the others), the worst of rising and falling data:
+
+==================================================  ========  ===============================
+figure                                              value     source
+==================================================  ========  ===============================
+hold of ``scan_in[6]``, worst pin, 10 ps slews      129.3 ps  FF view, ``hold_rising``
+hold of ``scan_in[6]``, clock slew up to 40 ps      137.0 ps  FF view, ``hold_rising``
+hold of ``scan_in[0]``, clock slew up to 40 ps      133.7 ps  FF view, ``hold_rising``
+hold of ``scan_in[6]`` with 8 ps uncertainty        138.7 ps  fifth full sign-off, FF path
+earliest ``scan_out`` change after ``clk``          224 ps    FF view, ``scan_out[2]``
+==================================================  ========  ===============================
+
+The sign-off path agrees with the view at its own slews (129.3 ps plus 8 ps of
+uncertainty against 138.7 ps). Your scan routing must hold every ``scan_in``
+for at least 145 ps at FF after the rising edge at the engine's clock pin,
+which is the view's 137.0 ps plus the 8 ps hold uncertainty of the engine's
+constraints, for clock slews up to 40 ps and any data slew. The hold is long
+because the capturing flops sit at the end of the engine's clock tree (the
+``clk`` pin's ``min_clock_tree_path`` in the same view). A chip flop that
+launches on the same edge at the engine's pin therefore needs hold buffers on
+the route. A chain from one engine's ``scan_out`` to the next engine's
+``scan_in`` meets the 145 ps if the receiving engine's clock pin sees the edge
+no more than 79 ps after the sending engine's.
