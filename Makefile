@@ -140,7 +140,8 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 
 # full sign-off and the own checks
 # Sign-off redoes every stage whose inputs changed, from synthesis on, so a clean checkout builds the
-# whole layout first. The own checks read the final netlist and DEF, and the sign-off's parasitics.
+# whole layout and the views first. The own checks read the final netlist and DEF, the sign-off's
+# parasitics and the views.
 # A failing sign-off stops make before the checks, and make -k runs them all the same.
 .PHONY: signoff-command signoff-checks
 
@@ -149,9 +150,10 @@ signoff: signoff-command signoff-checks
 signoff-command: $(FLOW)/final/$(TOP).gds views
 	$(call run_stage,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
 
-signoff-checks: $(FLOW)/final/$(TOP).gds
+signoff-checks: $(FLOW)/final/$(TOP).gds views
 	$(MAKE) xprop-netlist scan-sim measure CHECK_NETLIST=$(FLOW)/final/$(TOP).v CHECK_DEF=$(FLOW)/final/$(TOP).def \
 	  MEASURE_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef MEASURE_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
+	$(MAKE) -k check-views
 
 # hand-off views
 # Each Liberty view comes from a session with its one corner, and its output arcs are then corrected
