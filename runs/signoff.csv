@@ -3,6 +3,7 @@ pricing_engine,bench_cycles_per_quote,11.419
 pricing_engine,cell_area_um2,11542
 pricing_engine,core_area_um2,32711.9
 pricing_engine,die_area_um2,33509.3
+pricing_engine,die_aspect,1.4
 pricing_engine,excepted_endpoints,1442
 pricing_engine,exceptions,8
 pricing_engine,hold_slack_ns,0.002811
