@@ -1,8 +1,11 @@
 Runs
 ====
 
-The RTL was frozen at commit ``fa25f1f``, whose routed layout passed the
-full sign-off in its fourth run. The outline is fixed with it: a die of
+Release 1.0 is commit ``a8480ca``, whose release run gave SIGNOFF PASS on the
+layout of the fifth full sign-off, rebuilt from a clean checkout. The hand-off
+views are checked in the record Hand-off views, and the drop with half the
+chip's feed in IR drop: feed margin. The RTL was frozen at commit ``fa25f1f``,
+whose routed layout passed the full sign-off in its fourth run. The outline is fixed with it: a die of
 216.594 by 154.710 um around a core of 214.43 by 152.55 um.
 
 Each row is a run that decided something, with its record beside this file.
@@ -37,6 +40,7 @@ fourth full sign-off, PASS            sign-off      +30.1      0         +2.8   
 Vt swap by slack (Leakage             leakage       +14.7      0         +8.8        not run   not run     not read
 recovery)
 fifth full sign-off, PASS             sign-off      +18.8      0         +2.8        0         0           11,542
+release 1.0, PASS (Release 1.0)       sign-off      +18.8      0         +2.8        0         0           11,542
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
