@@ -73,6 +73,25 @@ deliver ``clk`` to the pin of each engine at the latency that the chip's budget
 for the decoder and encoder paths assumes. ``ring_clk`` is asynchronous to
 ``clk``.
 
+The release run measured the engine's clock latency from its clock pins to the
+register and macro clock pins, without derates:
+
+============  ======  ==================  ========  ==================================
+clock         corner  latency             skew      port registers, mean arrival
+============  ======  ==================  ========  ==================================
+``clk``       SS      201.5 to 284.1 ps   82.7 ps   260.4 ps, all within 13.1 ps
+``clk``       FF      124.3 to 171.1 ps   46.8 ps   155.3 ps, all within 9.7 ps
+``ring_clk``  SS      269.1 to 286.7 ps   17.6 ps   278.7 ps, all within 3.8 ps
+``ring_clk``  FF      154.2 to 166.6 ps   12.4 ps   161.7 ps, all within 2.4 ps
+============  ======  ==================  ========  ==================================
+
+The earliest ``clk`` pins are the SRAM macros'. The port budgets count from the
+mean arrival at the port registers, so balance the chip's tree to each engine's
+``clk`` pin with that mean (260 ps at SS, 155 ps at FF) as the engine's
+insertion delay, against the decoders' and the encoder's own. The timing views
+give the same tree as the clock pins' ``min_clock_tree_path`` and
+``max_clock_tree_path``.
+
 ``rst_n`` and ``ring_rst_n`` may be driven asynchronously. Each must stay low
 for the minimum length that the Interface chapter gives. The tables keep their
 contents through either reset, so a host reloads them only after a power-up.

@@ -49,7 +49,7 @@ What is open or estimated:
 | clock uncertainty | 30 ps setup, 8 ps hold | in the constraints, `sdc` PASS | release run |
 | port budgets | req 630/630 ps, tick 440 ps, quote 430/480 ps, ring 4 ns | `sdc` and `slack` PASS | release run |
 | port registers from the mean clock arrival | within 30 ps | 13.1 ps | release run |
-| clock latency and skew | | 279 ps, 28.3 ps (`clk`) | release run |
+| clock latency and skew | | `clk` 201.5 to 284.1 ps at SS, 124.3 to 171.1 ps at FF (the SRAMs earliest), mean at the port registers 260.4 and 155.3 ps | `make measure`, release run |
 | static IR drop | 2% per rail | 1.46% (VSS), 1.20% (VDD) | release run |
 | routing layers | signals M1 to M7, power M8 and M9 | `routing` PASS, 0 router violations | release run |
 | DRC and LVS | no class beyond a stock block's | PASS | release run |
