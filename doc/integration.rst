@@ -180,7 +180,7 @@ hold of ``scan_in[6]``, worst pin, 10 ps slews      129.3 ps  FF view, ``hold_ri
 hold of ``scan_in[6]``, clock slew up to 40 ps      137.0 ps  FF view, ``hold_rising``
 hold of ``scan_in[0]``, clock slew up to 40 ps      133.7 ps  FF view, ``hold_rising``
 hold of ``scan_in[6]`` with 8 ps uncertainty        138.7 ps  fifth full sign-off, FF path
-earliest ``scan_out`` change after ``clk``          224 ps    FF view, ``scan_out[2]``
+earliest ``scan_out`` change after ``clk``          225 ps    FF view, ``scan_out[2]``
 ==================================================  ========  ===============================
 
 The sign-off path agrees with the view at its own slews (129.3 ps plus 8 ps of
@@ -193,4 +193,4 @@ because the capturing flops sit at the end of the engine's clock tree (the
 launches on the same edge at the engine's pin therefore needs hold buffers on
 the route. A chain from one engine's ``scan_out`` to the next engine's
 ``scan_in`` meets the 145 ps if the receiving engine's clock pin sees the edge
-no more than 79 ps after the sending engine's.
+no more than 80 ps after the sending engine's.
