@@ -227,7 +227,7 @@ Status counters
 ---------------
 
 The counters are 32 bits wide and wrap. Counter read takes the index from the
-address field. The main reset clears counters 0 to 8, and the ring reset clears
+address field. The main reset clears counters 0 to 9, and the ring reset clears
 the refused-command count.
 
 =====  ==============================================================
@@ -242,9 +242,15 @@ index  counts
 6      ticks cancelled by a ring write to their benchmark
 7      ticks failed (out of range, saturated or clamped)
 8      ring writes to the benchmark table
+9      quotes sent with status ``TERMS_ERROR`` (release 1.1)
 =====  ==============================================================
 
-Other indices read zero.
+Counters 1, 2 and 9 count a quote in the same cycle, once for each transfer
+(``quote_valid`` and ``quote_ready`` high), so counter 2 counts every quote
+that counter 9 counts. Indices 10 and up read zero.
+
+Counter 9 is a change of release 1.1. In release 1.0 it does not exist, and
+index 9 reads zero.
 
 Order on shared resources
 -------------------------
