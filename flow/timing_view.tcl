@@ -4,7 +4,9 @@ set stage views
 set corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/leakage.odb
+set database $build/leakage.odb
+if {[info exists ::env(VIEWS_DB)]} { set database $::env(VIEWS_DB) }
+read_db $database
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
 set corner [lindex $corners 0]

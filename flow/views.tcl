@@ -4,7 +4,9 @@ set stage views
 set corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/leakage.odb
+set database $build/leakage.odb
+if {[info exists ::env(VIEWS_DB)]} { set database $::env(VIEWS_DB) }
+read_db $database
 set views $::env(VIEWS_DIR)
 set ::clock_tree_built 1
 

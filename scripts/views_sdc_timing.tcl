@@ -11,7 +11,9 @@ if {$source eq "flow"} {
   set stage views
   set corners {ss ff}
   source [file join [file dirname [info script]] .. flow setup.tcl]
-  read_db $build/leakage.odb
+  set database $build/leakage.odb
+  if {[info exists ::env(VIEWS_DB)]} { set database $::env(VIEWS_DB) }
+  read_db $database
   set ::clock_tree_built 1
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
   read_sdc constraints/$mode.sdc

@@ -7,7 +7,11 @@ import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan"))
-from trace_chains import read_netlist, trace  # noqa: E402
+from trace_chains import CHAIN_COUNT, read_netlist, trace  # noqa: E402
+
+# flops that the release 1.1 ECO adds
+ECO_FLOPS = [f"u_control.counter[{bit}]$_SDFFE_PP0P_" for bit in range(288, 320)]
+ECO_FLOPS.append("u_quote.count_quote_terms$_SDFF_PP0_")
 
 
 def find_instance(text, name):
@@ -43,11 +47,25 @@ def chain_flops(path, chain):
     return flops
 
 
+def flop_with_successor(path, names):
+    """Return the chain, the first of the named flops found on it ahead of another flop, and that flop."""
+    instances, sinks = read_netlist(path)
+    for chain in range(CHAIN_COUNT):
+        flops, _, _, error = trace(instances, sinks, chain)
+        if error:
+            sys.exit(f"damage: chain {chain} is already broken: {error}")
+        for flop, successor in zip(flops, flops[1:]):
+            if flop.lstrip("\\") in names:
+                return chain, flop, successor
+    sys.exit(f"damage: none of {len(names)} flops ({names[0]} first) is on a chain ahead of another flop")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
-    parser.add_argument("fault", choices=["cut-reset", "swap-links", "cut-chain"])
+    parser.add_argument("fault", choices=["cut-reset", "swap-links", "cut-chain", "unchain-flop"])
     parser.add_argument("--chain", type=int, default=5)
+    parser.add_argument("--flop", action="append", help="flop for unchain-flop, by default one that the ECO adds")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as handle:
@@ -68,6 +86,14 @@ def main():
         second_net = pin_net(text, second, "SI")[2]
         text = connect(text, first, "SI", second_net)
         text = connect(text, second, "SI", first_net)
+
+    # take a flop off its chain, so that the flop after it takes the scan input in its place
+    elif arguments.fault == "unchain-flop":
+        names = [name.lstrip("\\") for name in arguments.flop] if arguments.flop else ECO_FLOPS
+        chain, flop, successor = flop_with_successor(arguments.netlist, names)
+        print(f"damage: {flop} leaves chain {chain}", flush=True)
+        text = connect(text, successor, "SI", pin_net(text, flop, "SI")[2])
+        text = connect(text, flop, "SI", "")
 
     # leave a flop half way down one chain without scan input
     else:

@@ -7,7 +7,7 @@ cd "$root"
 netlist=${1:-$(ls -t build/flow/final/*.v build/flow/*.v 2>/dev/null | head -n 1 || true)}
 simulator=${SIMULATE:-tools/simulate.sh}
 time_limit=${SCAN_TIME_LIMIT:-600}
-build=build/checks/scan
+build=${SCAN_OUT:-build/checks/scan}
 
 stop() {
   echo "FAIL: $1"

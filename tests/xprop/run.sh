@@ -16,10 +16,10 @@ stop() {
 }
 
 if [ -n "$netlist" ]; then
-  build=build/checks/xprop_netlist
+  build=${XPROP_OUT:-build/checks/xprop_netlist}
   mode=--netlist
 else
-  build=build/checks/xprop
+  build=${XPROP_OUT:-build/checks/xprop}
   mode=
 fi
 rm -rf "$build"
