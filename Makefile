@@ -37,7 +37,7 @@ define input_sum
 endef
 
 # run a stage with its log, show its progress lines, and tell its time
-PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Clock tree|Routing|Leakage|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
+PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Clock tree|Routing|Leakage|ECO|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
 define run_stage
 	@echo "$(1): started, log in $(FLOW)/$(1).log"
 	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW)/$(1).log | awk '/$(PROGRESS)/ { print; fflush() }' \
@@ -202,6 +202,115 @@ early: $(FLOW)/place.odb
 
 check-floorplan: $(FLOW)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def --flow flow
+
+# release 1.1 ECO
+# The release 1.0 sources stay as they are. The patches in eco/ go onto a copy of the RTL, the model
+# and the testbench under ECO/src, which the ECO's synthesis, sign-off configuration and checks read.
+ECO ?= build/eco
+ECO_FLOW ?= $(ECO)/flow
+ECO_RELEASE := $(FLOW)
+ECO_SOURCE := $(ECO)/src
+ECO_DESIGN_JSON := $(ECO)/design.json
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json $(RTL) $(wildcard model/*.sv tb/* tests/cases/*)
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_DESIGN_JSON)
+eco-synth: $(ECO)/synth/$(TOP).v
+
+$(ECO)/source.sum: FORCE
+	$(call input_sum,$(ECO_COPIED) $(ECO_PATCHES) scripts/eco_design.py,)
+
+$(ECO_DESIGN_JSON): $(ECO)/source.sum
+	@rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp --parents $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(ECO_SOURCE)/design.json --source $(ECO_SOURCE) --out $@
+
+ECO_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN_JSON))
+
+# Synthesize the patched copy with the release's settings. Its netlist is the reference of the ECO's
+# equivalence checks, and its cell count less the release's is the ECO's estimate.
+$(ECO)/synth.sum: $(ECO_DESIGN_JSON) FORCE
+	$(call input_sum,$(ECO_DESIGN_JSON) $(ECO_RTL) $(CONSTRAINTS) $(SYNTH_FILES),$(SYNTH_VERSION) $(SYNTHESIZE) $(SYNTH_THREADS))
+
+$(ECO)/synth/$(TOP).v: private FLOW = $(ECO_FLOW)
+$(ECO)/synth/$(TOP).v: $(ECO)/synth.sum
+	@rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
+	$(call run_stage,eco_synth,SYNTH_DIR=$(ECO)/synth SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(ECO_RTL)" SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIZE))
+
+.PHONY: eco-estimate
+eco-estimate: $(ECO)/synth/$(TOP).v $(FLOW)/synth/$(TOP).v
+	@awk '$$1 == "cells" { count[FILENAME] = $$2 } END { release = count["$(FLOW)/synth/results.txt"]; \
+	  patched = count["$(ECO)/synth/results.txt"]; printf "ECO estimate: %d cells (%d patched, %d release), goal at most %d added\n", \
+	  patched - release, patched, release, 2 * (patched - release) }' $(FLOW)/synth/results.txt $(ECO)/synth/results.txt
+
+# The ECO stage starts from the routed release database, adds the new logic by the edits that
+# flow/eco_netlist.py derives from the patched synthesis, places and routes only what changed, and
+# writes its own DEF, netlist and GDS.
+.PHONY: eco eco-gds
+
+eco: $(ECO_FLOW)/eco.odb
+eco-gds: $(ECO_FLOW)/final/$(TOP).gds
+
+$(ECO_FLOW)/eco.sum: FORCE | $(ECO_RELEASE)/leakage.odb $(ECO)/synth/$(TOP).v
+	$(call input_sum,$(ECO_RELEASE)/leakage.odb $(ECO_RELEASE)/final/$(TOP).v $(ECO_RELEASE)/final/$(TOP).def $(ECO_RELEASE)/synth/registers.tsv \
+	  $(ECO)/synth/$(TOP).v $(ECO)/synth/registers.tsv flow/eco_netlist.py flow/eco.tcl flow/setup.tcl flow/reports.tcl \
+	  flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(ECO_FLOW)/eco.odb: private FLOW = $(ECO_FLOW)
+$(ECO_FLOW)/eco.odb: $(ECO_FLOW)/eco.sum
+	@rm -rf $(ECO_FLOW)/final && mkdir -p $(ECO_FLOW)
+	$(PYTHON) flow/eco_netlist.py --reference $(ECO)/synth/$(TOP).v --reference-registers $(ECO)/synth/registers.tsv \
+	  --release-registers $(ECO_RELEASE)/synth/registers.tsv --netlist $(ECO_RELEASE)/final/$(TOP).v --def $(ECO_RELEASE)/final/$(TOP).def \
+	  --out $(ECO_FLOW)/edits.tcl --report $(ECO_FLOW)/edits.txt
+	$(call run_stage,eco,ECO_RELEASE=$(ECO_RELEASE) ECO_BUILD=$(ECO_FLOW) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/eco.tcl)
+
+$(ECO_FLOW)/gds.sum: FORCE | $(ECO_FLOW)/eco.odb
+	$(call input_sum,$(ECO_FLOW)/final/$(TOP).def flow/stream.py,$(shell $(KLAYOUT) -v))
+
+$(ECO_FLOW)/final/$(TOP).gds: private FLOW = $(ECO_FLOW)
+$(ECO_FLOW)/final/$(TOP).gds: $(ECO_FLOW)/gds.sum
+	$(call run_stage,eco_gds,$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=$(TOP) \
+	  -rd def_file=$(ECO_FLOW)/final/$(TOP).def -rd gds_file=$@ -rd allow_empty='fakeram.*')
+
+# release 1.1 ECO views
+# The ECO's views are written from its database by the steps of the release's views, into their own
+# folder, with the work files and stage logs under ECO_FLOW. Each path can be given on the command line.
+ECO_DB ?= $(ECO_FLOW)/eco.odb
+ECO_FINAL ?= $(ECO_FLOW)/final
+ECO_VIEWS ?= $(ECO)/views
+ECO_VIEWS_WORK ?= $(ECO_FLOW)/views
+ECO_STAGES ?= $(ECO)/synth/stages
+
+.PHONY: eco-views eco-commit-views
+
+eco-views: $(ECO_VIEWS)/$(TOP)_ff.lib
+
+$(ECO_FLOW)/views.sum: FORCE | $(ECO_DB) $(ECO_FINAL)/$(TOP).gds
+	$(call input_sum,$(ECO_DB) $(ECO_FINAL)/$(TOP).gds flow/setup.tcl flow/views.tcl flow/timing_view.tcl \
+	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+# FLOW names the log folder of run_stage. It is private, so that the ECO's own stages keep theirs.
+$(ECO_VIEWS)/$(TOP)_ff.lib: private FLOW = $(ECO_FLOW)
+$(ECO_VIEWS)/$(TOP)_ff.lib: $(ECO_FLOW)/views.sum
+	@rm -rf $(ECO_VIEWS) $(ECO_VIEWS_WORK) && mkdir -p $(ECO_VIEWS) $(ECO_VIEWS_WORK)
+	cp $(ECO_FINAL)/$(TOP).gds $(ECO_VIEWS)/$(TOP).gds
+	$(call run_stage,views,VIEWS_DB=$(ECO_DB) VIEWS_DIR=$(ECO_VIEWS) FLOW_THREADS=$(PNR_THREADS) \
+	  $(PLACE_AND_ROUTE) flow/views.tcl)
+	$(call run_stage,views_ss,VIEWS_DB=$(ECO_DB) VIEWS_DIR=$(ECO_VIEWS) VIEWS_WORK=$(ECO_VIEWS_WORK) VIEW_CORNER=ss \
+	  FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+	$(PYTHON) flow/adjust_view.py --model $(ECO_VIEWS_WORK)/$(TOP)_ss.lib --arrivals $(ECO_VIEWS_WORK)/$(TOP)_ss_outputs.csv \
+	  --corner ss --out $(ECO_VIEWS)/$(TOP)_ss.lib
+	$(call run_stage,views_ff,VIEWS_DB=$(ECO_DB) VIEWS_DIR=$(ECO_VIEWS) VIEWS_WORK=$(ECO_VIEWS_WORK) VIEW_CORNER=ff \
+	  FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+	$(PYTHON) flow/adjust_view.py --model $(ECO_VIEWS_WORK)/$(TOP)_ff.lib --arrivals $(ECO_VIEWS_WORK)/$(TOP)_ff_outputs.csv \
+	  --corner ff --out $@
+
+eco-commit-views: eco-views
+	@mkdir -p views/eco
+	cp $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib views/eco/
 
 # own checks
 include scripts/checks.mk
