@@ -143,9 +143,10 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 # whole layout and the views first. The own checks read the final netlist and DEF, the sign-off's
 # parasitics and the views.
 # A failing sign-off stops make before the checks, and make -k runs them all the same.
-.PHONY: signoff-command signoff-checks
+.PHONY: signoff-command signoff-checks eco-signoff-command eco-signoff-checks
 
-signoff: signoff-command signoff-checks
+# Release 1.0 is built and signed off first, then the ECO on its database, under its own configuration.
+signoff: signoff-command signoff-checks eco-signoff-command eco-signoff-checks
 
 signoff-command: $(FLOW)/final/$(TOP).gds views
 	$(call run_stage,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
@@ -154,6 +155,14 @@ signoff-checks: $(FLOW)/final/$(TOP).gds views
 	$(MAKE) xprop-netlist scan-sim measure CHECK_NETLIST=$(FLOW)/final/$(TOP).v CHECK_DEF=$(FLOW)/final/$(TOP).def \
 	  MEASURE_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef MEASURE_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
 	$(MAKE) -k check-views
+
+ECO_SIGNOFF_CONFIG ?= signoff/pricing_engine_eco.toml
+
+eco-signoff-command: eco-gds eco-views eco-source
+	$(call run_stage,eco_signoff,signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_ARGS))
+
+eco-signoff-checks: eco-gds eco-views
+	$(MAKE) -k eco-checks ECO_SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
 # hand-off views
 # Each Liberty view comes from a session with its one corner, and its output arcs are then corrected
@@ -329,5 +338,6 @@ ci-flow: place check-floorplan
 	$(MAKE) scan-sim CHECK_NETLIST=$(FLOW)/place.v
 	$(MAKE) measure CHECK_DEF=$(FLOW)/place.def
 
-ci-function:
+ci-function: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci_eco

@@ -180,7 +180,7 @@ class Eco:
             if net in seen:
                 continue
             seen.add(net)
-            if net not in self.final.ports:
+            if net not in self.final.ports and not self.feeds_output(net):
                 found.append((net, parity))
             for cell, pin in self.final.loads.get(net, []):
                 master = self.final.master(cell)
@@ -189,6 +189,15 @@ class Eco:
                     if output:
                         stack.append((output, parity ^ (1 if is_inverter(master) else 0)))
         return found
+
+    # A net that drives an output port's buffer is left alone, because a load there adds its delay to
+    # the port's clock-to-output time (31 ps at SS on quote_data[13] in a first run).
+    def feeds_output(self, net):
+        for cell, pin in self.final.loads.get(net, []):
+            master, pins = self.final.cells[cell]
+            if any(is_output(master, other) and pins[other] in self.final.ports for other in pins):
+                return True
+        return False
 
     def net_position(self, net):
         if net in self.final.driver:
@@ -355,9 +364,14 @@ def main():
         for pin, value in list(pins.items()):
             if isinstance(value, tuple):
                 pins[pin] = eco.resolve(value, estimate[name])
-    # place each inverter that the resolution added at the mean of its loads
+    # place each inverter that the resolution added
+    # One on an existing net goes beside that net's driver, so that the long wire to its loads is its
+    # own and the existing net gains little load. One on a new net goes to the mean of its loads.
     for name, (master, pins) in eco.cells.items():
         if name in estimate:
+            continue
+        if pins["A"] not in eco.nets and pins["A"] in final.driver:
+            estimate[name] = positions[final.driver[pins["A"]][0]]
             continue
         loads = [estimate[owner] for owner, (_, owner_pins) in eco.cells.items()
                  if owner != name and pins["Y"] in owner_pins.values() and owner in estimate]
