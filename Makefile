@@ -284,6 +284,13 @@ $(ECO_FLOW)/final/$(TOP).gds: $(ECO_FLOW)/gds.sum
 	$(call run_stage,eco_gds,$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=$(TOP) \
 	  -rd def_file=$(ECO_FLOW)/final/$(TOP).def -rd gds_file=$@ -rd allow_empty='fakeram.*')
 
+# picture of the added cells over the release placement, 800 pixels wide
+.PHONY: eco-picture
+eco-picture: $(ECO_FLOW)/eco.odb
+	$(PYTHON) flow/eco_picture.py --release $(ECO_RELEASE)/final/$(TOP).def --eco $(ECO_FLOW)/final/$(TOP).def \
+	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef) \
+	  --out runs/eco_layout.png
+
 # release 1.1 ECO views
 # The ECO's views are written from its database by the steps of the release's views, into their own
 # folder, with the work files and stage logs under ECO_FLOW. Each path can be given on the command line.

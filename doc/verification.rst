@@ -84,6 +84,37 @@ ports can tell them from the design:
   let the bench reach inside the design, so the hold check of held quotes cannot
   see this mutant either.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds status counter 9. Its testbench changes are in
+``eco/bench.patch``, which ``make eco-source`` applies with the RTL patch to a
+copy in ``build/eco/src``. The ECO's sign-off configuration runs the bench,
+gate simulation, coverage and mutants on that copy, and its own checks run on
+the ECO's netlist, DEF and views. The bench counts every quote sent with status
+``TERMS_ERROR`` as an event of counter 9, as it counts counters 1 and 2, and
+keeps the same read windows. It adds:
+
+- four bonds with a zero period count in the random runs, beside the
+  settlements outside the period, so that each seed sends 179 to 199
+  terms-error quotes of 1,320, and a run that sends none fails
+- reads of index 9 in the periodic counter check, and of 10, 15 and 1023,
+  which must read zero
+- counter 9 read over the ring in the ring test, exactly at the quiet point
+  after the traffic
+- in the reset test, counter 9 read as zero after a main reset in
+  mid-traffic and counting from the first terms-error quote after it
+- counter 2 read between two reads of counter 9, which must not exceed it, and
+  must not rise by less than counter 9 in the same window
+
+Two faults were planted in a copy of the patched sources. Counting on
+``quote_valid`` without ``quote_ready`` failed seven of the eleven runs, and
+the planted fault ``eco_terms_count_without_ready`` keeps it in every sign-off
+of the ECO. A counter 9 that the main reset does not clear failed both reset
+runs. The ECO's sign-off run on commit ``c315a7d`` measured 99.3% of lines and
+97.7% of branches on the patched copy and caught 27 of 30 mutants and 19 of 20
+in control logic. The four survivors are the ones above.
+
 Unit tests
 ----------
 
@@ -195,6 +226,12 @@ Known weaknesses
 - The output arcs of the timing views are corrected by flat times of the
   session that writes them, at a 40 ps clock slew and a 46.08 fF load, so the
   views check compares them independently only at its other conditions.
+- The ECO's reset-clear check of counter 9 runs only in the two reset runs,
+  and the counter-9 fault is missed by the workload, edges, race and ticks runs,
+  which send no terms error or keep ``quote_ready`` high.
+- Counter 2 against counter 9 is checked as inequalities over windows, with
+  the exact values left to the per-read windows, which allow the bench's
+  counter lag.
 - The views check compares the timing views at four slew and load conditions,
   not over their whole tables. Its largest difference on an input is the setup
   of ``scan_in[14]`` against ``clk`` at clock slews of 40 ps and more, where the
