@@ -194,3 +194,37 @@ launches on the same edge at the engine's pin therefore needs hold buffers on
 the route. A chain from one engine's ``scan_out`` to the next engine's
 ``scan_in`` meets the 145 ps if the receiving engine's clock pin sees the edge
 no more than 80 ps after the sending engine's.
+
+Release 1.1
+-----------
+
+Release 1.1 adds status counter 9 as an ECO on the release 1.0 layout. For the
+chip it changes only the views and the timing at the ports:
+
+- Integrate from ``views/eco/``, which holds the LEF and the SS and FF
+  Liberty of the ECO layout. ``make eco-views`` writes the full set in
+  ``build/eco/views``. The release 1.0 views in ``views/`` stay as they are.
+- The abstract is unchanged. The ECO's LEF equals release 1.0's byte for
+  byte, so pins, outline, obstructions and supply straps are where they were.
+- The clock latency is unchanged within 0.5 ps (``make eco-checks`` on the ECO
+  layout: ``clk`` 201.6 to 284.3 ps at SS and 124.4 to 171.2 ps at FF,
+  ``ring_clk`` 269.4 to 287.2 ps and 154.4 to 167.0 ps).
+- Timing at the ports moves where new wires run beside the release's, and
+  where the new logic loads a port path. ``scripts/compare_views.py`` compared
+  all 1,528 arcs of the two views at a 40 ps slew and 46.08 fF:
+
+=================================  ===========  ===========
+largest change                     SS           FF
+=================================  ===========  ===========
+hold of ``quote_ready``            +24.8 ps     +6.4 ps
+setup of ``quote_ready``           +8.6 ps      +3.9 ps
+clock to ``ring_out_data[13]``     +21.0 ps     +9.2 ps
+clock to ``quote_data[12]``        +16.3 ps     +7.4 ps
+clock-pin latency                  +0.7 ps      +0.5 ps
+=================================  ===========  ===========
+
+``quote_ready`` now also feeds the terms-error flag through two gates, so its
+hold in the SS view rises from 123.7 to 148.6 ps, and in the FF view from 92.5
+to 99.0 ps. Every port still meets the engine's budgets, which the ECO's
+sign-off checked. Scan hold is unchanged: the FF view gives the same hold of
+``scan_in[6]`` within 0.1 ps, and the 145 ps requirement stands.
