@@ -24,6 +24,16 @@ proc eco_find {kind name} {
   error "ECO: no $kind named $name"
 }
 
+# count the overflowing gcell edges
+# The router writes its congestion report only where edges overflow, so a missing report counts none.
+proc overflow {report} {
+  if {![file exists $report]} { return 0 }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
+
 # routing layers, as the routing stage sets them
 set_routing_layers -signal M1-M7 -clock M4-M7
 set_global_routing_layer_adjustment M1 1.0
@@ -113,8 +123,10 @@ puts [format "ECO: legalized %d new cells, mean move %.1f um, largest %.1f um (%
 
 # time the new logic on global routes
 puts "ECO: global route"
+file delete $out/eco_congestion.rpt $out/eco_congestion_repaired.rpt
 global_route -congestion_report_file $out/eco_congestion.rpt
 estimate_parasitics -global_routing
+puts "ECO: global route: [overflow $out/eco_congestion.rpt] gcell edges overflow"
 proc pins_of {cells} {
   get_pins -of_objects [lmap cell $cells { sta::db_inst_to_sta $cell }]
 }
@@ -158,6 +170,11 @@ foreach object $kept { $object setDoNotTouch 0 }
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/eco_congestion_repaired.rpt
 estimate_parasitics -global_routing
+# The new cells fill the free sites between the status counters and the response word, where a few
+# gcell edges overflow by a track. The detailed router is started all the same, and the routing check
+# of the sign-off judges the result.
+set edges [overflow $out/eco_congestion_repaired.rpt]
+puts "ECO: repaired: $edges gcell edges overflow"
 
 # list what the repair added
 set added {}
