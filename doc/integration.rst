@@ -13,16 +13,16 @@ database, and ``make check-views`` checks them against it. The abstract and the
 two timing views that you integrate from are also committed in ``views/``, and
 every full sign-off run compares those with the ones just built.
 
-==========================  ===================================================  =========
-view                        file                                                 committed
-==========================  ===================================================  =========
-layout                      ``pricing_engine.gds``                               no
-abstract                    ``pricing_engine.lef``                               yes
+==========================  ====================================================  =========
+view                        file                                                  committed
+==========================  ====================================================  =========
+layout                      ``pricing_engine.gds``                                no
+abstract                    ``pricing_engine.lef``                                yes
 timing, SS and FF           ``pricing_engine_ss.lib``, ``pricing_engine_ff.lib``  yes
-netlist                     ``pricing_engine.v``                                 no
-parasitics                  ``pricing_engine.spef``                              no
-constraints                 ``func.sdc``, ``shift.sdc``                          no
-==========================  ===================================================  =========
+netlist                     ``pricing_engine.v``                                  no
+parasitics                  ``pricing_engine.spef``                               no
+constraints                 ``func.sdc``, ``shift.sdc``                           no
+==========================  ====================================================  =========
 
 Each Liberty view comes from a session that holds its one corner, times the
 layout with the hand-off SPEF and reads the functional constraints without

@@ -8,6 +8,10 @@ chip's feed in IR drop: feed margin. The RTL was frozen at commit ``fa25f1f``,
 whose routed layout passed the full sign-off in its fourth run. The outline is fixed with it: a die of
 216.594 by 154.710 um around a core of 214.43 by 152.55 um.
 
+Release 1.1 adds status counter 9 as an ECO on the release 1.0 database, in
+the record Release 1.1 ECO. Its rows give the ECO stage's own extraction, and
+the sign-off's for the sign-off rows.
+
 Each row is a run that decided something, with its record beside this file.
 Setup WNS and TNS are at SS, and hold is the worst over the corners and modes
 that the run timed. Stage figures are on estimated or extracted wires as the
@@ -41,6 +45,16 @@ Vt swap by slack (Leakage             leakage       +14.7      0         +8.8   
 recovery)
 fifth full sign-off, PASS             sign-off      +18.8      0         +2.8        0         0           11,542
 release 1.0, PASS (Release 1.0)       sign-off      +18.8      0         +2.8        0         0           11,542
+ECO, four new sinks on each nearest   ECO route     +0.3       0         +8.8        not read  0 router    not read
+leaf (Release 1.1 ECO)
+ECO, three leaf buffers at the sinks  ECO route     +7.6       0         +8.8        not read  0 router    not read
+ECO, two leaf buffers on two nets     ECO route     +11.8      0         +8.8        not read  0 router    not read
+ECO, one leaf buffer beside a leaf    ECO route     +12.9      0         +8.8        not read  0 router    not read
+ECO sign-off, release buffer moved    sign-off      +18.8      0         +2.8        not read  0           11,572
+by the repair (frozen failed)         partial
+ECO sign-off, release cells locked,   sign-off      +18.8      0         +2.8        4         0           11,573
+taps off output paths (record only
+failed)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
