@@ -14,3 +14,18 @@ pricing_engine,setup_slack_ns,0.018835
 pricing_engine,synth_cells,62119
 pricing_engine,timed_endpoints,53050
 pricing_engine,wire_length_um,472543
+pricing_engine_eco,bench_cycles_per_quote,11.419
+pricing_engine_eco,cell_area_um2,11573.2
+pricing_engine_eco,core_area_um2,32711.9
+pricing_engine_eco,die_area_um2,33509.3
+pricing_engine_eco,die_aspect,1.4
+pricing_engine_eco,excepted_endpoints,1442
+pricing_engine_eco,exceptions,8
+pricing_engine_eco,hold_slack_ns,0.002824
+pricing_engine_eco,max_delays_ns,0.97
+pricing_engine_eco,period_ns,0.97
+pricing_engine_eco,power_mw,44.7344
+pricing_engine_eco,setup_slack_ns,0.018835
+pricing_engine_eco,synth_cells,63087
+pricing_engine_eco,timed_endpoints,53182
+pricing_engine_eco,wire_length_um,477070
