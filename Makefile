@@ -246,7 +246,7 @@ $(ECO)/synth.sum: $(ECO_DESIGN_JSON) FORCE
 
 $(ECO)/synth/$(TOP).v: private FLOW = $(ECO_FLOW)
 $(ECO)/synth/$(TOP).v: $(ECO)/synth.sum
-	@rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
+	@rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth $(ECO_FLOW)
 	$(call run_stage,eco_synth,SYNTH_DIR=$(ECO)/synth SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(ECO_RTL)" SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIZE))
 
 .PHONY: eco-estimate
