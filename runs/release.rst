@@ -1,5 +1,49 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``9480ae0``. Its release run built release 1.0 and then
+the ECO of status counter 9 from a clean checkout of that commit with an empty
+``build/``, and signed off both::
+
+    make signoff SIGNOFF_ARGS=--release
+
+A first release run, on the commit before it, passed release 1.0's sign-off
+and own checks and then stopped at the ECO's synthesis, because its log folder
+did not exist yet in a clean build. Commit ``9480ae0`` makes that folder, and
+the run above started again from an empty ``build/``.
+
+Release 1.0 was rebuilt byte for byte: the route and final DEF, the final and
+synthesized netlists and the three committed views equal those of release 1.0.
+
+===========================  ============================  ============================
+figure                       release 1.0 layout            release 1.1 (ECO) layout
+===========================  ============================  ============================
+verdict                      SIGNOFF PASS, 31 passed       SIGNOFF PASS, 32 passed
+setup, SS                    +18.8 ps, +893 ps in shift    +18.8 ps, +893 ps in shift
+hold, FF / TT / SS           +2.8 / +7.6 / +13.3 ps        +2.8 / +7.7 / +14.1 ps
+IR drop, VSS / VDD           1.46% / 1.20%                 1.46% / 1.20%
+power at the workload        44.8 mW                       44.7 mW
+synthesized cells            62,119                        63,087 (patched RTL)
+planted faults               11 of 11                      11 of 11
+cells added / moved /        not applicable                264 / 0 / 0
+removed
+nets rerouted                not applicable                424
+own checks                   reset 30, scan 99, measure    reset 30, scan 99, measure
+                             6, views 289, 289, 14, 15,    6, views 289, 289, 14, 15,
+                             netlist equal                 netlist equal
+===========================  ============================  ============================
+
+The ECO configuration judged ``frozen`` (pins, pin order, outline and
+placement kept), its own goals on the cells added, moved and removed,
+``rebuilt`` on the ECO's LEF and Liberty in ``views/eco/``, the faults of
+``signoff/eco_faults.toml`` with the release-only views fault, and ``record``
+against its rows of ``runs/signoff.csv``.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit ``a8480ca``. Its release run built the whole layout, the
 views and the sign-off from a clean checkout of that commit's parent
@@ -15,8 +59,8 @@ so the second run redid the views and the sign-off only. The final DEF, the
 synthesized netlist and the three committed views of both runs are equal byte
 for byte to those of the fifth full sign-off's database.
 
-Results
--------
+Results, release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -65,8 +109,8 @@ The earliest ``clk`` pins are the SRAM macros', which hang on the tree above
 the flops. The port registers of ``clk`` lie within 13.1 ps of their mean
 arrival of 260.4 ps at SS and within 9.7 ps of 155.3 ps at FF.
 
-Not checked
------------
+Not checked in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The release run was not repeated from an empty ``build/`` on commit
   ``a8480ca`` itself. Its first run on the parent began empty, and the two

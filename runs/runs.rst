@@ -1,7 +1,9 @@
 Runs
 ====
 
-Release 1.0 is commit ``a8480ca``, whose release run gave SIGNOFF PASS on the
+Release 1.1 is commit ``9480ae0``, whose release run rebuilt release 1.0 and
+the ECO of status counter 9 from a clean checkout and gave SIGNOFF PASS for
+both (record Releases). Release 1.0 is commit ``a8480ca``, whose release run gave SIGNOFF PASS on the
 layout of the fifth full sign-off, rebuilt from a clean checkout. The hand-off
 views are checked in the record Hand-off views, and the drop with half the
 chip's feed in IR drop: feed margin. The RTL was frozen at commit ``fa25f1f``,
@@ -44,7 +46,7 @@ fourth full sign-off, PASS            sign-off      +30.1      0         +2.8   
 Vt swap by slack (Leakage             leakage       +14.7      0         +8.8        not run   not run     not read
 recovery)
 fifth full sign-off, PASS             sign-off      +18.8      0         +2.8        0         0           11,542
-release 1.0, PASS (Release 1.0)       sign-off      +18.8      0         +2.8        0         0           11,542
+release 1.0, PASS (Releases)          sign-off      +18.8      0         +2.8        0         0           11,542
 ECO, four new sinks on each nearest   ECO route     +0.3       0         +8.8        not read  0 router    not read
 leaf (Release 1.1 ECO)
 ECO, three leaf buffers at the sinks  ECO route     +7.6       0         +8.8        not read  0 router    not read
@@ -55,6 +57,7 @@ by the repair (frozen failed)         partial
 ECO sign-off, release cells locked,   sign-off      +18.8      0         +2.8        4         0           11,573
 taps off output paths (record only
 failed)
+release 1.1, PASS (Releases)          sign-off      +18.8      0         +2.8        4         0           11,573
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
