@@ -42,6 +42,20 @@ placement kept), its own goals on the cells added, moved and removed,
 ``signoff/eco_faults.toml`` with the release-only views fault, and ``record``
 against its rows of ``runs/signoff.csv``.
 
+Repeat of the release run
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run was run again later, from a new clean clone of commit
+``9fbda94``, with an empty ``build/``. That commit differs from ``9480ae0``
+only in documents and records. The command was the same, on 8 threads, and it
+took 73.5 minutes. It gave SIGNOFF PASS for both configurations again: 31
+passed for release 1.0 and 32 for the ECO. Every figure of the table above
+came out the same: the slacks, drop, power and cell counts, and the ECO's 264
+cells added and 424 nets rerouted. ``rebuilt`` again found the committed views
+of both releases equal to the ones just built. ``record`` again found every
+figure of ``runs/signoff.csv``. The own checks passed with the same counts on
+both layouts.
+
 Release 1.0
 -----------
 

@@ -58,6 +58,8 @@ ECO sign-off, release cells locked,   sign-off      +18.8      0         +2.8   
 taps off output paths (record only
 failed)
 release 1.1, PASS (Releases)          sign-off      +18.8      0         +2.8        4         0           11,573
+release 1.1 run again, PASS           sign-off      +18.8      0         +2.8        4         0           11,573
+(Releases)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

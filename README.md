@@ -22,7 +22,9 @@ both configurations, `signoff/pricing_engine.toml` and
 `signoff/pricing_engine_eco.toml`, with `frozen`, `goals`, `rebuilt`, `faults`
 and `record` judged, and the project's own checks passed on both layouts (run
 record [Releases](runs/release.rst)). Every figure below comes from that run
-unless the last column says otherwise.
+unless the last column says otherwise. The same command, run again from a new
+clean clone of commit `9fbda94`, which differs only in documents and records,
+gave the same verdicts and figures.
 
 Release 1.0 (commit `a8480ca`) is still rebuilt byte for byte and signed off by
 the same command. Its RTL and flow scripts are unchanged. The ECO's RTL and
