@@ -43,7 +43,9 @@ set_dont_touch [get_cells -hierarchical *u_cell]
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+# The words after the script are options of synthesize, which a speed grade sets; without them it
+# builds at the default effort and goal.
+synthesize {*}$argv -stages $out_dir/stages
 
 report_results
 report_results > $out_dir/results.txt

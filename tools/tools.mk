@@ -10,7 +10,9 @@ LAYPNR ?= laypnr
 EQCHECK ?= eqcheck
 
 # synthesis
-SYNTHESIZE = $(GATESYN) tools/synth.tcl
+# SYNTH_OPTIONS are options of the synthesize command, such as a speed grade's effort.
+SYNTH_OPTIONS ?=
+SYNTHESIZE = $(strip $(GATESYN) tools/synth.tcl $(SYNTH_OPTIONS))
 
 # placement and routing: a stage script of flow/, run to its end, with the settings that flow/setup.tcl
 # sources by stage
