@@ -146,7 +146,8 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 .PHONY: signoff-command signoff-checks eco-signoff-command eco-signoff-checks
 
 # Release 1.0 is built and signed off first, then the ECO on its database, under its own configuration.
-signoff: signoff-command signoff-checks eco-signoff-command eco-signoff-checks
+# The 900 ps grade follows, from its own synthesis.
+signoff: signoff-command signoff-checks eco-signoff-command eco-signoff-checks fast-signoff-command fast-signoff-checks
 
 signoff-command: $(FLOW)/final/$(TOP).gds views
 	$(call run_stage,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
@@ -327,6 +328,58 @@ $(ECO_VIEWS)/$(TOP)_ff.lib: $(ECO_FLOW)/views.sum
 eco-commit-views: eco-views
 	@mkdir -p views/eco
 	cp $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP)_ss.lib $(ECO_VIEWS)/$(TOP)_ff.lib views/eco/
+
+# 900 ps grade
+# A new implementation of release 1.1's function at a 900 ps main clock, on the outline, pins and
+# plans of the 970 ps grade. Its sources are a copy with the ECO's patches and then the grade's own
+# timing patches in fast/ applied, and every stage of the flow runs on them by a make of its own with
+# the grade's settings: its build folder, its design description, its constraints and its sign-off
+# configuration. make fast-STAGE builds a stage of the grade, such as fast-place or fast-gds.
+FAST ?= build/fast
+FAST_SOURCE := $(FAST)/src
+FAST_DESIGN_JSON := $(FAST)/design.json
+FAST_PATCHES := $(sort $(wildcard fast/*.patch))
+FAST_SIGNOFF_OUT ?= build/signoff_fast
+FAST_CHECKS ?= build/checks/fast
+FAST_SYNTH_OPTIONS ?= -effort high
+FAST_SETTINGS = FLOW=$(FAST)/flow VIEWS=$(FAST)/views DESIGN_JSON=$(FAST_DESIGN_JSON) \
+  SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' \
+  FLOW_SDC=constraints/flow_fast.sdc FLOW_SHIFT_SDC=constraints/shift_fast.sdc \
+  FUNC_SDC=constraints/func_fast.sdc SHIFT_SDC=constraints/shift_fast.sdc MEASURE_SDC=constraints/func_fast.sdc \
+  SIGNOFF_CONFIG=signoff/pricing_engine_fast.toml SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) EARLY_OUT=build/signoff_fast_early \
+  IR_HALF_CONFIG=build/ir_half_feed/$(TOP)_fast_half_feed.toml IR_HALF_OUT=build/signoff_fast_ir_half \
+  XPROP_NETLIST_OUT=$(FAST_CHECKS)/xprop_netlist SCAN_OUT=$(FAST_CHECKS)/scan MEASURE_LOG=$(FAST_CHECKS)/measure.log \
+  CHECK_VIEWS=$(FAST_CHECKS)/views
+
+.PHONY: fast-source fast-signoff-command fast-signoff-checks fast-commit-views
+
+fast-source: $(FAST_DESIGN_JSON)
+
+$(FAST)/source.sum: FORCE
+	$(call input_sum,$(ECO_COPIED) $(ECO_PATCHES) $(FAST_PATCHES) scripts/eco_design.py,)
+
+$(FAST_DESIGN_JSON): $(FAST)/source.sum
+	@rm -rf $(FAST_SOURCE) && mkdir -p $(FAST_SOURCE)
+	cp --parents $(ECO_COPIED) $(FAST_SOURCE)/
+	for patch in $(ECO_PATCHES) $(FAST_PATCHES); do patch -s -d $(FAST_SOURCE) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(FAST_SOURCE)/design.json --source $(FAST_SOURCE) \
+	  --clock-period-ns 0.9 --sdc constraints/func_fast.sdc --out $@
+
+fast-%: $(FAST_DESIGN_JSON) FORCE
+	$(MAKE) $* $(FAST_SETTINGS)
+
+fast-signoff-command: private FLOW = $(FAST)/flow
+fast-signoff-command: $(FAST_DESIGN_JSON)
+	$(MAKE) gds views $(FAST_SETTINGS)
+	$(call run_stage,fast_signoff,signoff run signoff/pricing_engine_fast.toml --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_ARGS))
+
+fast-signoff-checks: $(FAST_DESIGN_JSON)
+	$(MAKE) signoff-checks $(FAST_SETTINGS) CHECK_VIEWS_DESIGN=$(FAST_DESIGN_JSON)
+
+fast-commit-views: $(FAST_DESIGN_JSON)
+	$(MAKE) views $(FAST_SETTINGS)
+	@mkdir -p views/fast
+	cp $(FAST)/views/$(TOP).lef $(FAST)/views/$(TOP)_ss.lib $(FAST)/views/$(TOP)_ff.lib views/fast/
 
 # own checks
 include scripts/checks.mk

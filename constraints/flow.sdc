@@ -4,7 +4,9 @@
 # the hold paths of the scan chains as well as the functional paths.
 
 set sdc_dir [file dirname [info script]]
-set clk_period 970
+if {![info exists grade]} { set grade 970 }
+source [file join $sdc_dir grade_$grade.sdc]
+set clk_period $main_period
 set ring_clk_period 10000
 
 source [file join $sdc_dir clocks.sdc]

@@ -8,7 +8,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $quote_inputs
 set_load 10 $quote_outputs
 
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 430 $quote_inputs
+set_input_delay {*}$outside -max $quote_in_budget $quote_inputs
 set_input_delay {*}$outside -min 0 $quote_inputs
-set_output_delay {*}$outside -max 480 $quote_outputs
+set_output_delay {*}$outside -max $quote_out_budget $quote_outputs
 set_output_delay {*}$outside -min 0 $quote_outputs

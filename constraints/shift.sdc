@@ -1,6 +1,8 @@
 # Scan shift mode
 
 set sdc_dir [file dirname [info script]]
+if {![info exists grade]} { set grade 970 }
+source [file join $sdc_dir grade_$grade.sdc]
 set clk_period 10000
 set ring_clk_period 10000
 

@@ -1,5 +1,13 @@
 # Timing view of one corner
 
+# The grade's constraints of each mode: FUNC_SDC and SHIFT_SDC name them, and those of the 970 ps
+# grade serve by default.
+proc mode_sdc {mode} {
+  set variable [string toupper $mode]_SDC
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} { return $::env($variable) }
+  return constraints/$mode.sdc
+}
+
 set stage views
 set corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
@@ -17,7 +25,7 @@ set ::clock_tree_built 1
 # do nothing while the constraints are read. The top's own drivers stand in its place there.
 rename set_driving_cell view_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 rename set_driving_cell {}
 rename view_set_driving_cell set_driving_cell
 

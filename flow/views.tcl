@@ -1,5 +1,13 @@
 # Hand-off views
 
+# The grade's constraints of each mode: FUNC_SDC and SHIFT_SDC name them, and those of the 970 ps
+# grade serve by default.
+proc mode_sdc {mode} {
+  set variable [string toupper $mode]_SDC
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} { return $::env($variable) }
+  return constraints/$mode.sdc
+}
+
 set stage views
 set corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
@@ -25,7 +33,7 @@ read_spef $views/$top.spef
 
 # write the constraints of each mode as the layout reads them
 # The written files carry the port budgets' reference pins, so they need no helper to be read.
-foreach {mode sdc} [list func constraints/func.sdc shift constraints/shift.sdc] {
+foreach {mode sdc} [list func [mode_sdc func] shift [mode_sdc shift]] {
   set_mode $mode
   read_sdc $sdc
   write_sdc $views/$mode.sdc

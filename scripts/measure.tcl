@@ -1,5 +1,13 @@
 # Layout measurements
 
+# The grade's constraints of each mode: FUNC_SDC and SHIFT_SDC name them, and those of the 970 ps
+# grade serve by default.
+proc mode_sdc {mode} {
+  set variable [string toupper $mode]_SDC
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} { return $::env($variable) }
+  return constraints/$mode.sdc
+}
+
 # inputs
 proc stop {message} {
   puts "FAIL: $message"
@@ -21,7 +29,7 @@ proc need_file {variable description} {
 set def_file [need_file MEASURE_DEF "layout DEF"]
 if {![info exists ::env(FLOW_HOME)]} { stop "FLOW_HOME is not set" }
 set platform [file join $::env(FLOW_HOME) platforms asap7]
-set sdc_file constraints/func.sdc
+set sdc_file [mode_sdc func]
 if {[info exists ::env(MEASURE_SDC)]} { set sdc_file $::env(MEASURE_SDC) }
 set macro_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
 set chain_count 16

@@ -1,5 +1,13 @@
 # Port timing of the final layout
 
+# The grade's constraints of each mode: FUNC_SDC and SHIFT_SDC name them, and those of the 970 ps
+# grade serve by default.
+proc mode_sdc {mode} {
+  set variable [string toupper $mode]_SDC
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} { return $::env($variable) }
+  return constraints/$mode.sdc
+}
+
 set stage views
 set corners [list $::env(VIEW_CORNER)]
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -15,7 +23,7 @@ set ::clock_tree_built 1
 # The timing views are written with set_driving_cell ignored, so it is ignored here too.
 rename set_driving_cell check_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/func.sdc
+read_sdc [mode_sdc func]
 rename set_driving_cell {}
 rename check_set_driving_cell set_driving_cell
 

@@ -1,5 +1,13 @@
 # Worst slack of one mode and corner
 
+# The grade's constraints of each mode: FUNC_SDC and SHIFT_SDC name them, and those of the 970 ps
+# grade serve by default.
+proc mode_sdc {mode} {
+  set variable [string toupper $mode]_SDC
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} { return $::env($variable) }
+  return constraints/$mode.sdc
+}
+
 set source $::env(CHECK_SOURCE)
 set mode $::env(CHECK_MODE)
 
@@ -16,7 +24,7 @@ if {$source eq "flow"} {
   read_db $database
   set ::clock_tree_built 1
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-  read_sdc constraints/$mode.sdc
+  read_sdc [mode_sdc $mode]
 
 } else {
   set corners [list $::env(VIEW_CORNER)]

@@ -1,0 +1,9 @@
+# Main clock and port budgets of the 970 ps grade (ps)
+# Budgets on the main clock are the outside delays that the specification's port table gives.
+
+set main_period 970
+set request_budget 630
+set tick_budget 440
+set quote_in_budget 430
+set quote_out_budget 480
+set other_budget 485
