@@ -106,7 +106,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.sum
 	$(call run_stage,cts,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/cts.tcl)
 
 $(FLOW)/route.sum: FORCE | $(FLOW)/cts.odb
-	$(call input_sum,$(FLOW)/cts.odb flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(FLOW)/cts.odb flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS) $(FLOW_HOLD_MARGIN))
 
 $(FLOW)/route.odb: $(FLOW)/route.sum
 	$(call run_stage,route,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/route.tcl)
@@ -206,6 +206,18 @@ IR_HALF_OUT ?= build/signoff_ir_half
 ir-half-feed: $(FLOW)/final/$(TOP).gds
 	$(PYTHON) scripts/half_feed.py --config $(SIGNOFF_CONFIG) --out $(IR_HALF_CONFIG)
 	signoff run $(IR_HALF_CONFIG) --only ir -v --out $(IR_HALF_OUT)
+
+# worst setup paths by class, from a stage's database: the placement times ideal clocks, and the
+# clock tree and later stages propagated ones
+PATHS_STAGE ?= place
+PATHS_SLACK ?= 0
+PATHS_DETAIL ?= 1
+.PHONY: paths
+paths:
+	PATHS_DB=$(FLOW)/$(PATHS_STAGE).odb PATHS_SLACK=$(PATHS_SLACK) PATHS_DETAIL=$(PATHS_DETAIL) \
+	  PATHS_TREE=$(if $(filter place,$(PATHS_STAGE)),0,1) FLOW_THREADS=$(PNR_THREADS) \
+	  $(PLACE_AND_ROUTE) scripts/path_classes.tcl > $(FLOW)/paths_$(PATHS_STAGE).log 2>&1
+	@grep "^Paths:" $(FLOW)/paths_$(PATHS_STAGE).log | grep -v "worst path of"
 
 early: $(FLOW)/place.odb
 	$(call run_stage,early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out $(EARLY_OUT))
@@ -342,8 +354,9 @@ FAST_PATCHES := $(sort $(wildcard fast/*.patch))
 FAST_SIGNOFF_OUT ?= build/signoff_fast
 FAST_CHECKS ?= build/checks/fast
 FAST_SYNTH_OPTIONS ?= -effort high
+FAST_HOLD_MARGIN ?= 25
 FAST_SETTINGS = FLOW=$(FAST)/flow VIEWS=$(FAST)/views DESIGN_JSON=$(FAST_DESIGN_JSON) \
-  SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' \
+  SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' FLOW_HOLD_MARGIN=$(FAST_HOLD_MARGIN) \
   FLOW_SDC=constraints/flow_fast.sdc FLOW_SHIFT_SDC=constraints/shift_fast.sdc \
   FUNC_SDC=constraints/func_fast.sdc SHIFT_SDC=constraints/shift_fast.sdc MEASURE_SDC=constraints/func_fast.sdc \
   SIGNOFF_CONFIG=signoff/pricing_engine_fast.toml SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) EARLY_OUT=build/signoff_fast_early \
