@@ -44,14 +44,12 @@ report_scenes "Routing: global route"
 
 # repair on the global routes
 # The hold margin is 15 ps, because sign-off's extraction read about 6 ps less hold at FF than this
-# stage reads after detailed routing. A grade may set a larger one in FLOW_HOLD_MARGIN.
-set hold_margin 15
-if {[info exists ::env(FLOW_HOLD_MARGIN)] && $::env(FLOW_HOLD_MARGIN) ne ""} { set hold_margin $::env(FLOW_HOLD_MARGIN) }
-puts "Routing: design and timing repair on the global routes, hold margin $hold_margin ps"
+# stage reads after detailed routing.
+puts "Routing: design and timing repair on the global routes"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -14,6 +14,11 @@ EQCHECK ?= eqcheck
 SYNTH_OPTIONS ?=
 SYNTHESIZE = $(strip $(GATESYN) tools/synth.tcl $(SYNTH_OPTIONS))
 
+# The 900 ps grade synthesizes at high effort, which builds the carry-propagate adders after the
+# carry-save trees as fast adders where the default effort left ripple chains of full adders, 56 ps
+# better at placement (run record 900 ps grade).
+FAST_SYNTH_OPTIONS ?= -effort high
+
 # placement and routing: a stage script of flow/, run to its end, with the settings that flow/setup.tcl
 # sources by stage
 PLACE_AND_ROUTE = PNR_SETTINGS=tools/pnr_settings.tcl $(LAYPNR) -exit
