@@ -106,7 +106,7 @@ $(FLOW)/cts.odb: $(FLOW)/cts.sum
 	$(call run_stage,cts,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/cts.tcl)
 
 $(FLOW)/route.sum: FORCE | $(FLOW)/cts.odb
-	$(call input_sum,$(FLOW)/cts.odb flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS) $(FLOW_HOLD_MARGIN))
+	$(call input_sum,$(FLOW)/cts.odb flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
 
 $(FLOW)/route.odb: $(FLOW)/route.sum
 	$(call run_stage,route,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/route.tcl)
@@ -218,6 +218,12 @@ paths:
 	  PATHS_TREE=$(if $(filter place,$(PATHS_STAGE)),0,1) FLOW_THREADS=$(PNR_THREADS) \
 	  $(PLACE_AND_ROUTE) scripts/path_classes.tcl > $(FLOW)/paths_$(PATHS_STAGE).log 2>&1
 	@grep "^Paths:" $(FLOW)/paths_$(PATHS_STAGE).log | grep -v "worst path of"
+
+# the same on the ECO's layout, and on the 900 ps grade's by make fast-ir-half-feed
+.PHONY: eco-ir-half-feed
+eco-ir-half-feed: eco-gds eco-source
+	$(MAKE) ir-half-feed SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) IR_HALF_CONFIG=build/ir_half_feed/$(TOP)_eco_half_feed.toml \
+	  IR_HALF_OUT=build/signoff_eco_ir_half
 
 early: $(FLOW)/place.odb
 	$(call run_stage,early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out $(EARLY_OUT))
@@ -353,10 +359,8 @@ FAST_DESIGN_JSON := $(FAST)/design.json
 FAST_PATCHES := $(sort $(wildcard fast/*.patch))
 FAST_SIGNOFF_OUT ?= build/signoff_fast
 FAST_CHECKS ?= build/checks/fast
-FAST_SYNTH_OPTIONS ?= -effort high
-FAST_HOLD_MARGIN ?= 25
 FAST_SETTINGS = FLOW=$(FAST)/flow VIEWS=$(FAST)/views DESIGN_JSON=$(FAST_DESIGN_JSON) \
-  SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' FLOW_HOLD_MARGIN=$(FAST_HOLD_MARGIN) \
+  SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' \
   FLOW_SDC=constraints/flow_fast.sdc FLOW_SHIFT_SDC=constraints/shift_fast.sdc \
   FUNC_SDC=constraints/func_fast.sdc SHIFT_SDC=constraints/shift_fast.sdc MEASURE_SDC=constraints/func_fast.sdc \
   SIGNOFF_CONFIG=signoff/pricing_engine_fast.toml SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) EARLY_OUT=build/signoff_fast_early \
@@ -400,9 +404,9 @@ include scripts/checks.mk
 # continuous integration
 # The testbench, coverage and mutants run on the RTL, and the flow runs through placement. Each
 # check stops the run on a failure; items listed in signoff/pending leave the verdict open.
-.PHONY: ci ci-function ci-flow
+.PHONY: ci ci-function ci-flow ci-fast
 
-ci: ci-flow ci-function
+ci: ci-flow ci-function ci-fast
 
 ci-flow: place check-floorplan
 	$(MAKE) equivalence
@@ -414,3 +418,11 @@ ci-flow: place check-floorplan
 ci-function: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci_eco
+
+# The 900 ps grade: its lock, description and testbench at 900 ps, and its flow through placement with
+# the equivalence proof and the early sign-off, which checks its constraints.
+ci-fast: fast-source
+	signoff run signoff/pricing_engine_fast.toml --only lock,design,bench --out build/signoff_ci_fast
+	$(MAKE) fast-place
+	$(MAKE) fast-equivalence
+	$(MAKE) fast-early

@@ -9,3 +9,6 @@ set tick_budget 408.6
 set quote_in_budget 399.6
 set quote_out_budget 445.5
 set other_budget 450
+
+# clock of scan_in[0] in the functional mode, which starts chain 0 on the ring domain's flops
+set scan_in0_clock ring_clk

@@ -7,3 +7,6 @@ set tick_budget 440
 set quote_in_budget 430
 set quote_out_budget 480
 set other_budget 485
+
+# clock of scan_in[0] in the functional mode, which starts chain 0 on the ring domain's flops
+set scan_in0_clock clk

@@ -120,6 +120,61 @@ flop sit at the west pins. Timing closes at the SS corner (0.63 V, 100 C) with
 5% on-chip variation on cells and wires, and hold closes at SS and FF. Clock
 uncertainty is 30 ps for setup and 8 ps for hold.
 
+900 ps grade
+------------
+
+A second speed grade runs the function of release 1.1 from a 900 ps main clock
+(1.111 GHz), for a responder whose decoders and encoder run from the same
+clock. It drops into the place of the 970 ps grade: the same die, pins, pin
+order, modes, scan, threshold mix and drop limit. Each budget of a port on the
+main clock keeps its share of the period, because the chip's logic on the
+other side of the port speeds up with it. The ring clock, the ring budgets and
+the scan shift are those of the 970 ps grade. Uncertainty stays 30 ps for setup
+and 8 ps for hold.
+
+=================  ======  =============  ==========  =============  ==========
+port               share   outside at     inside at   outside at     inside at
+                                970 ps     970 ps        900 ps     900 ps
+=================  ======  =============  ==========  =============  ==========
+``req_*`` in       65%     630 ps         310 ps      585 ps         285 ps
+``req_ready`` out  65%     630 ps         310 ps      585 ps         285 ps
+``tick_*`` in      45.4%   440 ps         500 ps      408.6 ps       461.4 ps
+``quote_ready``    44.4%   430 ps         510 ps      399.6 ps       470.4 ps
+``quote_*`` out    49.5%   480 ps         460 ps      445.5 ps       424.5 ps
+``scan_*`` in      50%     485 ps         455 ps      450 ps         420 ps
+and out
+``ring_*``         --      4 ns           6 ns        4 ns           6 ns
+=================  ======  =============  ==========  =============  ==========
+
+The share of the 970 ps grade is its budget over 970 ps, rounded as the
+specification's limits give it (630 ps is 64.95%, taken as 65%). Inside is what
+is left of the period after the outside delay and the 30 ps of setup
+uncertainty; it holds the wire, the input or output buffer and the register's
+setup or clock-to-output time, counted from the mean clock arrival at the
+registers.
+
+Inside the engine, a register-to-register path has 870 ps at the 900 ps grade
+after the setup uncertainty, against 940 ps, and loses a further 5% to the
+on-chip variation of its cells and wires and the setup time of its capture
+flop. The paths that cross between ``clk`` and ``ring_clk``, and those from the
+asynchronous reset pins, are bounded to one main period: 900 ps at this grade.
+The flow keeps 5 ps of setup and 15 ps of hold on the global routes, and the
+leakage recovery keeps 15 ps of setup on every path, at both grades.
+
+``scan_in[0]`` starts chain 0 on the ring domain's flops. The 970 ps grade
+counts its functional budget from ``clk``, which makes its path to the first
+ring flop a crossing bounded to one main period. At 900 ps that bound, less the
+450 ps budget and the clock's insertion delay, left about 26 ps at SS for the
+hold buffers that the shift mode needs on the same path at FF, and the path
+missed hold at FF after routing (run record 900 ps grade). The 900 ps grade
+therefore counts ``scan_in[0]`` from ``ring_clk``, the clock of the flop that it
+feeds, with the same 450 ps budget.
+
+The constraints carry the grade as a setting: ``grade_970.sdc`` and
+``grade_900.sdc`` hold the main period and the port budgets, and each mode's
+file reads the grade's. The flow, its floorplan, pin, supply grid, scan and
+clock tree plans are the same for both grades.
+
 Floorplan
 ---------
 
