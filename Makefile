@@ -65,7 +65,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 	$(call run_stage,synth,SYNTH_DIR=$(FLOW)/synth SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL)" SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIZE))
 
 $(FLOW)/floorplan.sum: FORCE | $(FLOW)/synth/$(TOP).v
-	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES) $(FLOOR_ABSTRACT),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.sum
 	$(call run_stage,floorplan,SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/floorplan.tcl)
@@ -127,6 +127,7 @@ $(FLOW)/final/$(TOP).gds: $(FLOW)/gds.sum
 	  -rd def_file=$(FLOW)/final/$(TOP).def -rd gds_file=$@ -rd allow_empty='fakeram.*')
 
 # pictures of the routed layout, at 0.1 um a pixel and 800 pixels wide
+ROUTE_PICTURE ?= runs/layout.png
 .PHONY: route-picture
 route-picture: $(FLOW)/route.png
 
@@ -135,7 +136,7 @@ $(FLOW)/route_picture.sum: FORCE | $(FLOW)/leakage.odb
 
 $(FLOW)/route.png: $(FLOW)/route_picture.sum
 	$(call run_stage,route_picture,QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final/$(TOP).def PICTURE_PNG=$@ $(OPENROAD) -no_init -exit flow/picture.tcl)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final/$(TOP).def PICTURE_PNG=runs/layout.png PICTURE_WIDTH=800 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/final/$(TOP).def PICTURE_PNG=$(ROUTE_PICTURE) PICTURE_WIDTH=800 \
 	  $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW)/route_picture_small.log 2>&1
 
 # full sign-off and the own checks
@@ -215,7 +216,8 @@ PATHS_DETAIL ?= 1
 .PHONY: paths
 paths:
 	PATHS_DB=$(FLOW)/$(PATHS_STAGE).odb PATHS_SLACK=$(PATHS_SLACK) PATHS_DETAIL=$(PATHS_DETAIL) \
-	  PATHS_TREE=$(if $(filter place,$(PATHS_STAGE)),0,1) FLOW_THREADS=$(PNR_THREADS) \
+	  PATHS_TREE=$(if $(filter place,$(PATHS_STAGE)),0,1) PATHS_EXTRACT=$(if $(filter route leakage,$(PATHS_STAGE)),1,0) \
+	  FLOW_THREADS=$(PNR_THREADS) \
 	  $(PLACE_AND_ROUTE) scripts/path_classes.tcl > $(FLOW)/paths_$(PATHS_STAGE).log 2>&1
 	@grep "^Paths:" $(FLOW)/paths_$(PATHS_STAGE).log | grep -v "worst path of"
 
@@ -359,14 +361,14 @@ FAST_DESIGN_JSON := $(FAST)/design.json
 FAST_PATCHES := $(sort $(wildcard fast/*.patch))
 FAST_SIGNOFF_OUT ?= build/signoff_fast
 FAST_CHECKS ?= build/checks/fast
-FAST_SETTINGS = FLOW=$(FAST)/flow VIEWS=$(FAST)/views DESIGN_JSON=$(FAST_DESIGN_JSON) \
+FAST_SETTINGS = FLOW=$(FAST)/flow VIEWS=$(FAST)/views DESIGN_JSON=$(FAST_DESIGN_JSON) FLOOR_ABSTRACT=views/pricing_engine.lef \
   SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' \
   FLOW_SDC=constraints/flow_fast.sdc FLOW_SHIFT_SDC=constraints/shift_fast.sdc \
   FUNC_SDC=constraints/func_fast.sdc SHIFT_SDC=constraints/shift_fast.sdc MEASURE_SDC=constraints/func_fast.sdc \
   SIGNOFF_CONFIG=signoff/pricing_engine_fast.toml SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) EARLY_OUT=build/signoff_fast_early \
   IR_HALF_CONFIG=build/ir_half_feed/$(TOP)_fast_half_feed.toml IR_HALF_OUT=build/signoff_fast_ir_half \
   XPROP_NETLIST_OUT=$(FAST_CHECKS)/xprop_netlist SCAN_OUT=$(FAST_CHECKS)/scan MEASURE_LOG=$(FAST_CHECKS)/measure.log \
-  CHECK_VIEWS=$(FAST_CHECKS)/views
+  CHECK_VIEWS=$(FAST_CHECKS)/views ROUTE_PICTURE=runs/fast_layout.png
 
 .PHONY: fast-source fast-signoff-command fast-signoff-checks fast-commit-views
 

@@ -45,6 +45,22 @@ set core_width [expr {$site_width * round(($aspect * ($core_height + 2 * $margin
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# take the outline of the abstract that a speed grade replaces
+# A grade that must drop into the place of another (FLOOR_ABSTRACT names that grade's LEF) keeps its
+# die, and its core inside the same margin, whatever its own cells need.
+set abstract ""
+if {[info exists ::env(FLOOR_ABSTRACT)] && $::env(FLOOR_ABSTRACT) ne ""} {
+  set file [open $::env(FLOOR_ABSTRACT)]
+  set abstract [read $file]
+  close $file
+  if {![regexp {\n\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $abstract -> die_width die_height]} {
+    error "Floorplan: no SIZE in $::env(FLOOR_ABSTRACT)"
+  }
+  set core_width [expr {$die_width - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  puts "Floorplan: outline and pins from $::env(FLOOR_ABSTRACT)"
+}
+
 puts [format "Floorplan: macros %.1f um2, cells %.1f um2, with scan %.1f um2" $macro_area $cell_area $scan_cell_area]
 puts [format "Floorplan: die %.3f x %.3f um (%.3f:1), core %.3f x %.3f um for %.0f%% utilization" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height [expr {100 * $utilization}]]
@@ -136,11 +152,44 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # place pins
 # The west edge carries 229 pins and the east 130, so both take M4 and M6; the south edge takes M5 and M7.
-set_io_pin_constraint -pin_names {clk} -region left:[expr {0.45 * $die_height}]-[expr {0.55 * $die_height}]
-set_io_pin_constraint -pin_names {rst_n req_valid req_data[*] req_ready tick_valid tick_data[*]} -region left:*
-set_io_pin_constraint -pin_names {quote_valid quote_data[*] quote_ready} -region right:*
-set_io_pin_constraint -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] scan_en scan_in[*] scan_out[*]} -region bottom:*
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+if {$abstract eq ""} {
+  set_io_pin_constraint -pin_names {clk} -region left:[expr {0.45 * $die_height}]-[expr {0.55 * $die_height}]
+  set_io_pin_constraint -pin_names {rst_n req_valid req_data[*] req_ready tick_valid tick_data[*]} -region left:*
+  set_io_pin_constraint -pin_names {quote_valid quote_data[*] quote_ready} -region right:*
+  set_io_pin_constraint -pin_names {ring_clk ring_rst_n ring_in_valid ring_in_data[*] ring_out_valid ring_out_data[*] scan_en scan_in[*] scan_out[*]} -region bottom:*
+  place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+} else {
+  # copy each signal pin's first shape from the abstract
+  set copied 0
+  set name ""
+  foreach line [split $abstract "\n"] {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set layer ""
+      set placed 0
+    } elseif {$name eq ""} {
+      continue
+    } elseif {[regexp {^\s+USE (POWER|GROUND) ;} $line]} {
+      set name ""
+    } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    } elseif {!$placed && [regexp {^\s+RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} { error "Floorplan: the abstract's pin $name is not a port of $top" }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+        [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+      $bpin setPlacementStatus PLACED
+      set placed 1
+      incr copied
+    } elseif {[regexp {^  END } $line]} {
+      set name ""
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[llength [$bterm getBPins]] == 0} { error "Floorplan: port [$bterm getName] has no pin in the abstract" }
+  }
+  puts "Floorplan: $copied pins placed as in the abstract"
+}
 
 # swap in scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]

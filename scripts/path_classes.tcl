@@ -2,7 +2,7 @@
 # Reads a stage's database of the flow (PATHS_DB) with the grade's flow constraints, and prints, for
 # each class of the design's long paths, the number of failing endpoints, the worst slack and the
 # worst path's start and end, with the cells of the worst path when PATHS_DETAIL is 1. Stages before
-# the clock tree time ideal clocks on estimated wires, later ones propagated clocks.
+# the clock tree time ideal clocks, later ones propagated clocks, and routed ones extracted wires.
 
 set stage paths
 source [file join [file dirname [info script]] .. flow setup.tcl]
@@ -11,16 +11,23 @@ source [file join [file dirname [info script]] .. flow reports.tcl]
 read_db $::env(PATHS_DB)
 if {[info exists ::env(PATHS_TREE)] && $::env(PATHS_TREE)} { set ::clock_tree_built 1 }
 read_sdc $::env(FLOW_SDC)
-estimate_parasitics -placement
 
-# Classes by endpoint, or by port for the port paths. The first that matches takes the path.
+# time routed databases on extracted wires, the others on estimated ones
+if {[info exists ::env(PATHS_EXTRACT)] && $::env(PATHS_EXTRACT)} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+} else {
+  estimate_parasitics -placement
+}
+
+# Classes by endpoint, by port for the port paths, and by a macro or read register as the start for
+# the paths from the SRAMs. The first that matches takes the path.
 set classes {
   request_in   {from {req_valid req_data[*]}}
   request_out  {to {req_ready}}
   tick_in      {from {tick_valid tick_data[*]}}
   quote_in     {from {quote_ready}}
   quote_out    {to {quote_valid quote_data[*]}}
-  sram_read    {through_macro 1}
+  sram_read    {from_memory {u_terms.rdata* u_bench.rdata*}}
   lane_loop    {end {lanes\[*u_lane.*}}
   reciprocal   {end {u_recip.*}}
   accrual      {end {u_accrual.*}}
@@ -46,7 +53,10 @@ foreach path $failing {
     switch $kind {
       from { foreach p $pattern { if {[string match $p $start]} { set class $name } } }
       to { foreach p $pattern { if {[string match $p $end]} { set class $name } } }
-      through_macro { if {[string match fakeram* $start_ref]} { set class $name } }
+      from_memory {
+        if {[string match fakeram* $start_ref]} { set class $name }
+        foreach p $pattern { if {[string match $p $start]} { set class $name } }
+      }
       end { if {[string match $pattern $end]} { set class $name } }
     }
     if {$class ne ""} break

@@ -1,0 +1,91 @@
+900 ps grade
+============
+
+The 900 ps grade is a new implementation of release 1.1's function, from
+synthesis at a 900 ps main clock to GDS, on the outline, pins, floorplan,
+supply grid, scan and clock tree plans of the 970 ps grade. Its sources are
+``rtl/`` with ``eco/rtl.patch`` applied to a copy (``make fast-source``), and
+no timing patch was needed. Every stage is the release flow run with the
+grade's settings, in ``build/fast``::
+
+    make fast-gds fast-views
+    make fast-paths PATHS_STAGE=place
+
+Every tool ran on 8 threads. Placement figures are at SS (0.63 V, 100 C) with
+5% OCV, ideal clocks and wires estimated from the placement. Later figures are
+on propagated clocks, and from routing on extracted wires.
+
+Synthesis
+---------
+
+The first synthesis used the settings of the 970 ps grade. Placement missed
+the clock by 113.5 ps, against 33.0 ps at 970 ps. The worst paths of every
+class but the dispatcher ended in the carry-propagate adder after a carry-save
+tree (``product_sum1 + product_carry1`` in the lanes, ``result_sum8 +
+result_carry8`` in the reciprocal unit, ``interest_sum3 + interest_carry3`` in
+the accrual unit), or in a counter's adder in the request store. Synthesis had
+built those adders as ripple chains of full adders, 14 to 16 carry stages of
+about 44 ps each::
+
+    u_recip.result_carry8[7]$_DFF_P_/QN        146.8
+    ...  14 full-adder carry stages, 19 to 40 ps each
+    u_recip.result_floor9[35]$_DFF_P_/D        941.6   required 829.9   slack -111.7
+
+The synthesis effort was raised to the highest setting that builds once and
+then keeps the better of two builds, which the tools include sets for the grade.
+That built the adders as fast adders, cut 3,712 cells, and took the placement
+to -57.0 ps. Two other settings were placed for comparison, and did better at
+placement but not after the clock tree:
+
+=============================  ========  ========  =========  ========  =========  ========
+synthesis                      cells     placed    cell area  WNS (ps)  TNS (ps)   failing
+                                         cells     (um2)                           endpoints
+=============================  ========  ========  =========  ========  =========  ========
+970 ps grade's settings        63,111    67,663    10,693.2   -113.5    -6,243.7   186
+high effort (chosen)           59,399    63,838    10,450.7   -57.0     -5,062.4   322
+high effort, speed goal        62,006    66,194    10,610.0   -36.4     -1,232.7   103
+highest effort                 59,248    63,743    10,450.8   -62.4     -1,278.3   138
+highest effort, speed goal     58,412    62,579    10,381.5   -38.1     -1,406.0   112
+=============================  ========  ========  =========  ========  =========  ========
+
+The speed goal, which keeps speeding paths past the clock, went through the
+clock tree as well. Its tree came out 59 ps longer (335.7 ps mean arrival at
+SS, against 276.9 ps), its repair ended at +3.3 ps, against +12.3 ps at high
+effort, and ``scan_in[0]`` then missed hold in the shift mode by 28.9 ps at SS.
+The high-effort netlist was kept.
+
+Worst paths by class at placement
+---------------------------------
+
+``make fast-paths PATHS_STAGE=place`` sorts every endpoint within 200 ps of
+failing into the classes below, by its start, end or port. Figures are from
+the kept netlist, against the first synthesis.
+
+===================  ===============  ===============  ==============================================
+class                first synthesis  kept netlist     worst path of the kept netlist
+===================  ===============  ===============  ==============================================
+lane loop            -39.1 ps         -35.3 ps         ``operand0`` to ``product_sum1``, through the
+                                                       partial products
+reciprocal passes    -111.7 ps        -18.6 ps         ``first7`` to ``result_sum8``
+accrual              -75.6 ps         -32.1 ps         ``accrued2`` to ``interest_sum3``
+tick solver          -30.7 ps         -57.0 ps         multiplier operand to ``u_reduce.value``
+dispatcher           -113.3 ps        -50.2 ps         ``stage2_index`` to ``stage3_low``
+request store        -113.5 ps        +25.4 ps         ``read_in_flight`` to ``count``
+SRAM read registers  not failing      -29.9 ps         ``u_terms.rdata`` to the solver's terms word
+request port         not failing      +146.9 ps in,    ``req_valid`` to ``u_intake.accepted``
+                                      +132.4 ps out
+quote port           not failing      +197.3 ps out    ``u_quote.quote_valid`` to ``quote_valid``
+tick port            not failing      over 200 ps
+===================  ===============  ===============  ==============================================
+
+Once the adders were fast, each remaining class was limited by fan-out ahead
+of a carry-save tree: a multiplier operand bit drives 20 to 60 partial-product
+gates, which synthesis leaves to a single buffer at placement (the tick
+solver's operand bit drives 57 loads, the accrual's ``accrued2`` bit 42 and the
+lane's ``operand0`` bit 21). The dispatcher's third stage is a 4-to-1 select of
+the 33-bit remaining term by ``stage2_index`` followed by a 33 by 19 bit
+multiplier. None of these paths misses by more than the clock tree stage's
+repair wins at 970 ps (about 60 ps), so they were left to the layout's repair,
+which sizes and buffers each fan-out with the placement in view. No RTL change,
+useful skew or cone placement was needed. The port and SRAM classes meet with
+their registers at the pins and in the macro channels, as in the 970 ps grade.
