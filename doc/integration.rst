@@ -228,3 +228,72 @@ hold in the SS view rises from 123.7 to 148.6 ps, and in the FF view from 92.5
 to 99.0 ps. Every port still meets the engine's budgets, which the ECO's
 sign-off checked. Scan hold is unchanged: the FF view gives the same hold of
 ``scan_in[6]`` within 0.1 ps, and the 145 ps requirement stands.
+
+900 ps grade
+------------
+
+The 900 ps grade runs release 1.1's function from a 900 ps ``clk``. It is a
+layout of its own on the same outline: its LEF equals release 1.0's byte for
+byte, so the pins, their order, the obstructions and the supply straps are
+where they were, and it takes the same place in the chip. Only the timing, the
+clock tree and the power differ.
+
+- Integrate from ``views/fast/``, which holds the LEF and the SS and FF Liberty
+  of the grade. ``make fast-views`` writes the full set in
+  ``build/fast/views``, and its constraints are ``constraints/func_fast.sdc``
+  and ``constraints/shift_fast.sdc``.
+- Every budget of a port on ``clk`` keeps its share of the period (request
+  585 ps, ticks 408.6 ps, quote ready 399.6 ps, quote 445.5 ps, other
+  functional ports 450 ps). The ring ports and the shift mode are unchanged.
+- ``scan_in[0]`` counts its functional budget from ``ring_clk``, the clock of
+  the first flop of chain 0. The 970 ps grade counts it from ``clk``.
+
+The port timing of the two grades' views, the largest figure of each interface
+at a 40 ps slew and 46.08 fF (``scripts/view_ports.py``), is:
+
+=====================  ===================  ===================  ===================  ===================
+interface              970 ps grade, SS     900 ps grade, SS     970 ps grade, FF     900 ps grade, FF
+=====================  ===================  ===================  ===================  ===================
+request in             setup -47.8, hold    setup -67.7, hold    setup -52.9, hold    setup -67.9, hold
+                       148.7                189.8                106.5                128.2
+``req_ready`` out      613.4                624.9                316.1                324.6
+ticks in               setup -45.6, hold    setup -68.0, hold    setup -49.7, hold    setup -65.9, hold
+                       150.4                184.9                106.9                129.5
+``quote_ready`` in     setup 120.6, hold    setup 69.8, hold     setup 40.5, hold     setup 15.4, hold
+                       148.5                178.8                99.0                 119.7
+quote out              658.4                718.6                334.8                362.8
+ring in                setup -65.8, hold    setup -111.5, hold   setup -51.1, hold    setup -77.1, hold
+                       212.3                245.0                123.2                146.4
+ring out               664.1                713.7                336.4                367.8
+=====================  ===================  ===================  ===================  ===================
+
+Setup and hold are in ps against the engine's clock pin, outputs the latest
+clock to output in ps. The 970 ps grade's figures are release 1.1's views. The
+900 ps grade's clock tree is about 30 ps longer, which moves the hold and the
+clock to output of every port by about as much. The port budgets count from
+the mean arrival at the port registers, so the chip balances its tree to that
+mean as before:
+
+============  ======  ==================  ========  ==================================
+clock         corner  latency             skew      port registers, mean arrival
+============  ======  ==================  ========  ==================================
+``clk``       SS      228.0 to 313.4 ps   85.3 ps   293.4 ps, all within 7.4 ps
+``clk``       FF      143.3 to 187.5 ps   44.2 ps   174.4 ps, all within 4.9 ps
+``ring_clk``  SS      293.1 to 311.9 ps   18.8 ps   305.6 ps, all within 1.6 ps
+``ring_clk``  FF      169.7 to 184.6 ps   14.9 ps   178.7 ps, all within 3.2 ps
+============  ======  ==================  ========  ==================================
+
+The latencies come from ``make fast-signoff-checks`` and the means from the
+sign-off's clock check, both on the first full sign-off of the grade.
+
+The grade draws 48.3 mW at the workload at TT (37.5 mW in the macros, leakage
+0.95 mW), against 44.7 mW for release 1.1. With the feed of the Power section
+the drop is 1.28% on VDD and 1.38% on VSS. The worst point of both rails is at
+the benchmark macro.
+
+Scan hold is longer. The FF view gives ``scan_in[0]`` a hold of 145.8 ps
+against ``ring_clk`` and the other scan inputs at most 131.4 ps
+(``scan_in[2]``) against ``clk``, for clock slews up to 40 ps and any data
+slew. With the 8 ps hold uncertainty, your scan routing must hold every
+``scan_in`` of a 900 ps engine for at least 154 ps at FF after the rising edge
+at its clock pin, against 145 ps at the 970 ps grade.

@@ -89,3 +89,67 @@ repair wins at 970 ps (about 60 ps), so they were left to the layout's repair,
 which sizes and buffers each fan-out with the placement in view. No RTL change,
 useful skew or cone placement was needed. The port and SRAM classes meet with
 their registers at the pins and in the macro channels, as in the 970 ps grade.
+
+Outline, pins and the scan input of chain 0
+-------------------------------------------
+
+The floorplan stage sizes the core from the synthesized cells at 54%
+utilization. The first layouts of the grade therefore came out on a die of
+215.460 by 153.900 um, 0.8 um smaller each way than release 1.0's, and the pin
+placer put the pins elsewhere, so the LEF was no drop-in. The grade now takes
+its die and every signal pin's shape from release 1.0's committed abstract
+(``views/pricing_engine.lef``, ``FLOOR_ABSTRACT``), and the floorplan stage
+copies them in place of sizing the core and placing the pins. The macros then
+land where release 1.0 has them, by the same script. The PINS section of the
+grade's floorplan and placed DEF equals release 1.0's, supply straps included.
+On the larger core the placement missed by 78.6 ps, with the request store's
+write pointer worst, and the clock tree stage's repair met it by 27.2 ps.
+
+On the smaller die, the routed layout missed hold in the shift mode at FF by
+6.3 ps at ``u_ring.stage_word[1]/SI``, the first flop of chain 0, fed from
+``scan_in[0]``. The constraints counted ``scan_in[0]`` from ``clk``, so its
+path to a ``ring_clk`` flop was a crossing, bounded to one main period
+(``set_max_delay 900``) from an input delay of 450 ps after a clock insertion
+of about 296 ps at SS. That left 25.8 ps of functional setup on the path, and
+the repair could not add the hold buffers that the shift mode needs on the same
+path at FF::
+
+    Startpoint: scan_in[0] (input port clocked by clk)
+    Endpoint: u_ring.stage_word[1]$_DFF_P_ (clocked by ring_clk)
+    Path Type: max   Mode: func   Corner: ss
+     450.0  746.0 v input external delay
+    ...  input buffer and three hold buffers
+             858.8   data arrival time
+     900.0  900.0   max_delay
+             884.6   data required time
+              25.8   slack (MET)
+
+A hold margin of 25 ps on the global routes, in place of 15 ps, was tried
+first: the repair inserted 9,110 hold buffers (4% of the cell area) over the
+scan paths, and the path still missed by 7.0 ps after detailed routing. That
+margin was dropped. The grade now counts ``scan_in[0]`` from ``ring_clk``, the
+clock of the flop that it feeds, with the same 450 ps budget
+(``constraints/grade_900.sdc``). The hold repair then reached its 15 ps margin
+on that path, and the routed layout held +11.8 ps at FF. The 970 ps grade keeps
+its released constraints, whose path had 70 ps more room.
+
+Layout runs
+-----------
+
+==============================  ==========  ==========  ==========  ==========  ============
+run                             place WNS   clock tree  routed      routed      hold repair
+                                (ps)        WNS (ps)    WNS (ps)    hold (ps)   on global
+                                                                                routes
+==============================  ==========  ==========  ==========  ==========  ============
+own die, ``scan_in[0]`` from    -57.0       +12.3       +12.1       -6.3        3,800
+``clk``                                                             (shift FF)  buffers
+own die, hold margin 25 ps      -57.0       +12.3       +13.1       -7.0        9,110
+                                                                    (shift FF)  buffers
+own die, ``scan_in[0]`` from    -57.0       +2.1        +19.5       +11.8       log not kept
+``ring_clk``
+release 1.0's die and pins      -78.6       +27.2       +28.5       +10.5       3,772
+                                                                                buffers
+==============================  ==========  ==========  ==========  ==========  ============
+
+Setup is at SS in the functional mode and hold the worst of both modes at FF,
+each as the stage reports it.

@@ -76,6 +76,20 @@ neighbouring straps. VSS is left 0.09% (0.7 mV) below the limit, so the
 checkerboard would pass with almost no margin, and the feed that the
 integration notes require stays the configured one.
 
+Release 1.1 ECO
+---------------
+
+``make eco-ir-half-feed`` derives the same checkerboard from
+``signoff/pricing_engine_eco.toml`` and runs the drop check on the ECO's final
+layout. It was run from a build in which release 1.0 and the ECO had just been
+rebuilt byte for byte. The ECO adds 264 cells, and the drop did not move by
+more than 0.001%::
+
+    PASS  ir           2 of 2 items passed, 726 s
+            pass drop/VDD: 1.6406 % (at most 2), 11.5 mV at u_bench.u_sram.u_macro (59.444, 11.88)
+            pass drop/VSS: 1.9064 % (at most 2), 13.3 mV at sram_clock_buffer5925 (85.563, 100.98)
+            note: static, with ideal supplies: VDD at the 30 points of power.sources; VSS at the 30 points of power.sources
+
 Not checked
 -----------
 
