@@ -6,12 +6,24 @@ discounts each bond's cash flows by Horner's rule in two four-slot pricing
 lanes, and returns 128-bit clean-price quotes. Benchmark price ticks are solved
 for yield by Newton's method on the same lanes. A register ring on its own
 clock loads the terms and benchmark tables and reads status. It is one flat
-hard macro on ASAP7, about 62,000 synthesized cells and seven SRAM macros,
-timed at 970 ps.
+hard macro on ASAP7, about 60,000 synthesized cells and seven SRAM macros, in
+two speed grades on the same outline and pins: 970 ps (releases 1.0 and 1.1)
+and 900 ps.
 
 ![Routed layout](runs/layout.png)
 
 ## Status
+
+**The 900 ps grade** is a new implementation of release 1.1's function at a
+900 ps main clock (1.111 GHz), from synthesis to GDS, on release 1.0's die and
+pins (run record [900 ps grade](runs/fast_grade.rst)). Its layout is built by
+commit `e9f07ae` and later commits change no input of it. Its first full
+sign-off, `signoff/pricing_engine_fast.toml`, passed 31 checks, with `frozen`
+(pins, pin order and outline of release 1.0), `goals`, `rebuilt` and `faults`
+judged, and failed only `record`, because `runs/signoff.csv` had no figures of
+the grade yet. The own checks passed on its netlist, DEF and views. It is not
+yet released: release 1.2 needs the release run of all three configurations.
+Its targets are in the second table below.
 
 **Release 1.1** is commit `9480ae0`. It adds status counter 9, which
 counts quotes sent with status `TERMS_ERROR`, as a functional ECO on the routed
@@ -59,6 +71,13 @@ What is open or estimated:
 - New wires beside release wires move some port timing, up to 24.8 ps of hold
   on `quote_ready` and 21.0 ps of clock to `ring_out_data[13]` at SS; the
   integration notes list them.
+- The sign-off's comparison with the RTL (`rtl`) proves the next state of all
+  but 288 (release 1.0), 291 (ECO) and 293 (900 ps grade) registers, carry-save
+  and adder registers such as `lanes[1].u_lane.high2`, and compares those by 64
+  random runs of 20,000 cycles. The equivalence proof of each netlist (`equiv`
+  and `make equivalence`) covers the whole design.
+- The 900 ps grade's scan inputs need 154 ps of hold at FF from the chip's
+  scan routing, against 145 ps at 970 ps.
 
 Targets of the release 1.1 layout:
 
@@ -88,13 +107,35 @@ Targets of the release 1.1 layout:
 | hand-off views | equal to flat timing within 1.5 ps or 0.5% | largest 2.5 ps of 3.1 allowed (`scan_out[8]` at SS), LEF, netlist and constraints PASS | `make eco-checks` |
 | planted faults | each own check fails on its fault | 11 of 11 for the ECO, 11 of 11 for release 1.0 | release run |
 
+Targets of the 900 ps grade, from its first full sign-off:
+
+| target | limit | measured | run |
+|---|---|---|---|
+| main clock, SS 0.63 V 100 C, 5% OCV | 900 ps, setup slack >= 0 | +15.0 ps (`func`), +821 ps (`shift`) | first full sign-off |
+| hold, SS, TT and FF | slack >= 0 | +9.4 ps (FF), +18.3 ps (TT), +28.9 ps (SS), both modes | first full sign-off |
+| port budgets | shares of 900 ps: req 585/585 ps, tick 408.6 ps, quote 399.6/445.5 ps, others 450 ps; ring 4 ns | `sdc` and `slack` PASS | first full sign-off |
+| port registers from the mean clock arrival | within 30 ps | 7.4 ps | first full sign-off |
+| clock latency and skew | | `clk` 228.0 to 313.4 ps at SS, 143.3 to 187.5 ps at FF | `make fast-signoff-checks` |
+| static IR drop, scaled macro power | 2% per rail | 1.38% (VSS), 1.28% (VDD) | first full sign-off |
+| routing layers, DRC, LVS | as release 1.0 | PASS, 0 router violations | first full sign-off |
+| drop-in: pins, pin order, outline | release 1.0's | unchanged (`frozen`), LEF equal to release 1.0's | first full sign-off |
+| cells | about 50,000 placed | 59,392 synthesized, 77,288 placed | first full sign-off |
+| scan | 16 chains balanced within one flop | 16 chains of 803 to 804 flops | `make fast-signoff-checks` |
+| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 4.2%, LVT 13.6%, RVT 82.3% | `make fast-signoff-checks` |
+| throughput | <= 12 cycles and <= 10.8 ns a quote | 11.419 cycles, 10.277 ns | first full sign-off |
+| coverage | 90% of lines and branches | 99.1% lines, 97.3% branches | first full sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 95% | first full sign-off |
+| power at the workload | | 48.3 mW (37.5 mW in the macros), leakage 0.95 mW at TT | first full sign-off |
+| hand-off views | equal to flat timing within 1.5 ps or 0.5% | timing, LEF, netlist and constraints PASS | `make fast-signoff-checks` |
+| planted faults | each own check fails on its fault | 11 of 11 (the release-only fault not run) | first full sign-off |
+
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: testbench, coverage and mutants on the RTL, the ECO's testbench on the patched copy, the flow through placement, equivalence, the early sign-off and the floorplan, reset and scan checks |
+| `make ci` | the CI test command: testbench, coverage and mutants on the RTL, the ECO's testbench on the patched copy, the flow through placement, equivalence, the early sign-off and the floorplan, reset and scan checks, and the 900 ps grade's testbench, flow through placement, equivalence and early sign-off |
 | `make synth floorplan place cts route leakage gds` | the flow stage by stage, each from the stage before it |
-| `make signoff` | every stage from a clean build to GDS and the views, the full sign-off and the own checks of release 1.0, then the same for the ECO; `SIGNOFF_ARGS=--release` for a release |
+| `make signoff` | every stage from a clean build to GDS and the views, the full sign-off and the own checks of release 1.0, then the same for the ECO and for the 900 ps grade; `SIGNOFF_ARGS=--release` for a release |
 | `make views` | the hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
 | `make check-views` | the views against the final database: timing, LEF, netlist and constraints |
 | `make ir-half-feed` | the drop with every other bump of the chip's feed |
@@ -102,6 +143,11 @@ Targets of the release 1.1 layout:
 | `make eco eco-gds eco-views` | the ECO on the release database, its GDS and its hand-off views |
 | `make eco-checks` | the own checks and the views check on the ECO's netlist, DEF and views |
 | `make eco-picture` | the added cells over the release placement, in `runs/eco_layout.png` |
+| `make fast-source` | the copy of the sources for the 900 ps grade: `rtl/` with the ECO's patches |
+| `make fast-STAGE` | a stage of the 900 ps grade in `build/fast`, such as `fast-place`, `fast-gds` or `fast-views`, with the grade's settings |
+| `make fast-signoff-command fast-signoff-checks` | the 900 ps grade's full sign-off and own checks |
+| `make fast-ir-half-feed eco-ir-half-feed` | the drop with every other bump on the 900 ps grade's and the ECO's layouts |
+| `make paths PATHS_STAGE=place` | the worst setup paths by class of a stage's database (`fast-paths` for the grade) |
 | `tb/run.sh` | the testbench runs alone, with their times |
 
 The build needs the installed `signoff` command, which is the project's
@@ -125,9 +171,9 @@ installs the rest. `build/` may be a link to a folder outside the checkout.
 | `eco/` | the release 1.1 patches of the RTL and the testbench |
 | `model/` | the bit-exact reference model and the SRAM and clock-gate models |
 | `tb/`, `tests/` | the top-level testbench, unit tests, the reset X check, the scan simulation and the planted faults |
-| `constraints/` | SDC by mode, clock and interface |
+| `constraints/` | SDC by mode, clock and interface, with the grade's period and budgets in `grade_970.sdc` and `grade_900.sdc`, and the 900 ps grade's modes in `*_fast.sdc` |
 | `flow/` | the floorplan, scan, grid, placement, clock tree, routing, leakage, stream, views and ECO stages |
 | `tools/` | everything that names a tool or carries its options |
-| `signoff/` | the sign-off configurations of release 1.0 and of the ECO, the locked limits, the planted faults and the open items |
-| `views/` | the committed abstract and SS and FF timing views of release 1.0 (`make views`), and of release 1.1 in `views/eco/` (`make eco-views`) |
+| `signoff/` | the sign-off configurations of release 1.0, of the ECO and of the 900 ps grade, the locked limits, the planted faults and the open items |
+| `views/` | the committed abstract and SS and FF timing views of release 1.0 (`make views`), of release 1.1 in `views/eco/` (`make eco-views`) and of the 900 ps grade in `views/fast/` (`make fast-views`) |
 | `doc/`, `runs/` | the specification and the run records |
