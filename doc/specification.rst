@@ -132,19 +132,17 @@ other side of the port speeds up with it. The ring clock, the ring budgets and
 the scan shift are those of the 970 ps grade. Uncertainty stays 30 ps for setup
 and 8 ps for hold.
 
-=================  ======  =============  ==========  =============  ==========
-port               share   outside at     inside at   outside at     inside at
-                                970 ps     970 ps        900 ps     900 ps
-=================  ======  =============  ==========  =============  ==========
-``req_*`` in       65%     630 ps         310 ps      585 ps         285 ps
-``req_ready`` out  65%     630 ps         310 ps      585 ps         285 ps
-``tick_*`` in      45.4%   440 ps         500 ps      408.6 ps       461.4 ps
-``quote_ready``    44.4%   430 ps         510 ps      399.6 ps       470.4 ps
-``quote_*`` out    49.5%   480 ps         460 ps      445.5 ps       424.5 ps
-``scan_*`` in      50%     485 ps         455 ps      450 ps         420 ps
-and out
-``ring_*``         --      4 ns           6 ns        4 ns           6 ns
-=================  ======  =============  ==========  =============  ==========
+=================  =====  ============  ===========  ============  ===========
+port               share  outside, 970  inside, 970  outside, 900  inside, 900
+=================  =====  ============  ===========  ============  ===========
+``req_*`` in       65%    630 ps        310 ps       585 ps        285 ps
+``req_ready`` out  65%    630 ps        310 ps       585 ps        285 ps
+``tick_*`` in      45.4%  440 ps        500 ps       408.6 ps      461.4 ps
+``quote_ready``    44.4%  430 ps        510 ps       399.6 ps      470.4 ps
+``quote_*`` out    49.5%  480 ps        460 ps       445.5 ps      424.5 ps
+``scan_*``         50%    485 ps        455 ps       450 ps        420 ps
+``ring_*``         --     4 ns          5.97 ns      4 ns          5.97 ns
+=================  =====  ============  ===========  ============  ===========
 
 The share of the 970 ps grade is its budget over 970 ps, rounded as the
 specification's limits give it (630 ps is 64.95%, taken as 65%). Inside is what

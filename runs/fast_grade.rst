@@ -153,3 +153,113 @@ release 1.0's die and pins      -78.6       +27.2       +28.5       +10.5       
 
 Setup is at SS in the functional mode and hold the worst of both modes at FF,
 each as the stage reports it.
+
+After the clock tree the repair met the clock by 27.2 ps at SS, and the routed
+layout by 28.5 ps on the stage's extraction, with no gcell edge overflowing. It
+added 705 buffers and resized 21,368 cells in the clock tree stage, most of
+them to another threshold flavor, and the hold repair on the global routes
+added 3,772 hold buffers, about as many as at 970 ps.
+
+Leakage recovery
+----------------
+
+The recovery swaps cells to slower flavors while each keeps 15 ps of setup and
+the hold floor, as at 970 ps. It kept the clock at 15.0 ps on the stage's
+extraction and every other figure as it was. Every class then ends at the
+15 ps floor (``make fast-paths PATHS_STAGE=leakage PATHS_SLACK=40``):
+
+===================  ==========  ========================================================
+class                worst (ps)  worst path after recovery
+===================  ==========  ========================================================
+lane loop            +15.0       ``operand0`` to ``product_carry1``
+reciprocal passes    +15.1       ``first_floor5`` to ``error_sum6``
+accrual              +15.2       ``accrued2`` to ``interest_sum3``
+tick solver          +15.0       multiplier operand to ``u_reduce.value``
+dispatcher           +15.0       ``stage2_index`` to ``stage3_high``
+request store        +17.0       ``count`` to ``write_pointer``
+SRAM read registers  +18.7       ``u_terms.rdata`` to the request's terms fields
+ports                over 40
+===================  ==========  ========================================================
+
+==================================  ==================  ==================  ==================  ==================
+figure                              970 ps, before      970 ps, after       900 ps, before      900 ps, after
+==================================  ==================  ==================  ==================  ==================
+cells (census)                      76,423              76,423              77,288              77,288
+SLVT                                11.1%               4.5%                7.9%                4.2%
+LVT                                 19.7%               11.4%               24.1%               13.6%
+RVT                                 69.2%               84.1%               68.0%               82.3%
+TT standard-cell leakage (stage)    95.77 uW            49.22 uW            77.23 uW            45.98 uW
+SS setup WNS (stage)                +22.4 ps            +14.7 ps            +28.5 ps            +15.0 ps
+FF hold WNS (stage)                 +8.8 ps             +8.8 ps             +10.5 ps            +10.5 ps
+==================================  ==================  ==================  ==================  ==================
+
+The 970 ps columns are release 1.0's (run record Leakage recovery). The 900 ps
+grade starts with fewer SLVT cells than the 970 ps grade did: the faster
+adders need no low-threshold cells, and the clock tree stage's repair sized
+with the flavors in view.
+
+Sign-off
+--------
+
+The first full sign-off of the grade (``make fast-signoff-command``, without
+``--release``) passed 31 checks and failed ``record`` alone, because
+``runs/signoff.csv`` had no row of the grade. ``frozen`` compared the pins, the
+pin order and the outline with release 1.0's final DEF and found no change. The
+planted faults were caught 11 of 11, and the release-only one was not run. The
+own checks passed on the grade's netlist, DEF and views (``make
+fast-signoff-checks``): reset X check 30 passed, scan shift 99 passed, layout
+measurements 6 passed, views SS and FF timing 289 passed each, LEF 14,
+constraints 15, and the hand-off netlist proved equal to the RTL. The grade's
+LEF equals release 1.0's byte for byte.
+
+::
+
+    PASS  slack        36 of 36 items passed, 247 s
+    PASS  frozen       3 of 3 items passed, 274 s
+    PASS  ir           2 of 2 items passed, 1054 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       11 of 11 items passed, 439 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for pricing_engine_fast: run once with --record, and commit it
+    SIGNOFF FAIL pricing_engine_fast (not signed off): 31 passed; failed: record; not applicable: antenna, levels
+
+The worst setup path is the tick solver's state into a clock gate enable
+(``u_solver.state[0]`` to ``u_solver.u_context.u_gate.u_cell/ENA``, +15.0 ps at
+SS), and the worst hold a scan path at FF (``lanes[0].u_lane.addend0[36]`` to a
+scan input in the dispatcher, +9.4 ps).
+
+The two grades
+--------------
+
+==================================  =======================  =======================
+figure                              970 ps (release 1.1)     900 ps
+==================================  =======================  =======================
+setup slack, SS                     +18.8 ps                 +15.0 ps
+hold slack, FF / TT / SS            +2.8 / +7.7 / +14.1 ps   +9.4 / +18.3 / +28.9 ps
+SLVT / LVT / RVT                    4.6 / 11.4 / 84.0%       4.2 / 13.6 / 82.3%
+TT standard-cell leakage (stage)    49.22 uW (release 1.0)   45.98 uW
+leakage at TT, sign-off             0.96 mW                  0.95 mW
+power at the workload, TT           44.7 mW                  48.3 mW
+macro power in it                   34.8 mW                  37.5 mW
+IR drop, VSS / VDD                  1.46 / 1.20%             1.38 / 1.28%
+synthesized cells                   63,087                   59,392
+placed cells                        76,687                   77,288
+standard-cell area                  11,573 um2               11,778 um2
+die                                 33,509.3 um2             33,509.3 um2
+mean ``clk`` arrival at the port     260.7 ps at SS           293.4 ps at SS
+registers (sign-off)
+==================================  =======================  =======================
+
+The 970 ps figures are from release 1.1's release run and the 900 ps figures
+from the grade's first full sign-off. Power rises with the clock, mostly in the
+macros, whose figures the specification scales to the period. The sign-off's
+leakage includes the macros' 0.9 mW.
+
+Not checked
+-----------
+
+- Only one synthesis effort was carried through routing; the others were
+  judged at placement and, for the speed goal, at the clock tree.
+- The classes were read at placement and after recovery, not at each stage.
+- ``rtl`` proves all but 293 registers' next states and compares those by
+  random runs, as for release 1.0 and the ECO.
