@@ -10,6 +10,10 @@ chip's feed in IR drop: feed margin. The RTL was frozen at commit ``fa25f1f``,
 whose routed layout passed the full sign-off in its fourth run. The outline is fixed with it: a die of
 216.594 by 154.710 um around a core of 214.43 by 152.55 um.
 
+The 900 ps grade is a new implementation of release 1.1's function at a
+900 ps main clock on release 1.0's die and pins, in the record 900 ps grade.
+Its rows start with "900 ps".
+
 Release 1.1 adds status counter 9 as an ECO on the release 1.0 database, in
 the record Release 1.1 ECO. Its rows give the ECO stage's own extraction, and
 the sign-off's for the sign-off rows.
@@ -60,6 +64,19 @@ failed)
 release 1.1, PASS (Releases)          sign-off      +18.8      0         +2.8        4         0           11,573
 release 1.1 run again, PASS           sign-off      +18.8      0         +2.8        4         0           11,573
 (Releases)
+900 ps grade, first synthesis (900    place         -113.5     -6,244    +9.1 ideal  not run   not run     not read
+ps grade)
+900 ps, high synthesis effort         place         -57.0      -5,062    +9.1 ideal  not run   not run     10,585
+900 ps, own die, ``scan_in[0]`` from  route         +12.1      0         -6.3        0         0 router    11,585
+``clk``
+900 ps, hold margin 25 ps             route         +13.1      0         -7.0        0         not read    not read
+900 ps, ``scan_in[0]`` from           leakage       +10.0      0         +11.8       0         not read    not read
+``ring_clk``
+900 ps, release 1.0's die and pins    place         -78.6      -3,545    +9.2 ideal  not run   not run     10,590
+900 ps, release 1.0's die and pins    route         +28.5      0         +10.5       0         0 router    11,912
+900 ps, leakage recovery              leakage       +15.0      0         +10.5       not run   not run     not read
+900 ps, first full sign-off (record   sign-off      +15.0      0         +9.4        0         0           11,778
+only failed)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
