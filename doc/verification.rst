@@ -115,6 +115,20 @@ runs. The ECO's sign-off run on commit ``c315a7d`` measured 99.3% of lines and
 97.7% of branches on the patched copy and caught 27 of 30 mutants and 19 of 20
 in control logic. The four survivors are the ones above.
 
+900 ps grade
+------------
+
+The 900 ps grade has release 1.1's function, so it runs the same patched bench,
+on its own copy of the sources (``make fast-source``), with the main clock at
+900 ps: sign-off passes the first clock's period of the grade's design
+description to the bench. The grade's sign-off configuration runs the bench,
+gate simulation, coverage and mutants at the same bars, and its own checks run
+on the grade's netlist, DEF and views, with ten planted faults of the own checks
+and the two bench faults of the ECO (``signoff/fast_faults.toml``). Its first
+full sign-off measured 11.419 cycles a quote (10.277 ns), 99.1% of lines and
+97.3% of branches, and caught 27 of 30 mutants and 19 of 20 in control logic.
+The survivors are the four above.
+
 Unit tests
 ----------
 
