@@ -288,8 +288,11 @@ sign-off's clock check, both on the first full sign-off of the grade.
 
 The grade draws 48.3 mW at the workload at TT (37.5 mW in the macros, leakage
 0.95 mW), against 44.7 mW for release 1.1. With the feed of the Power section
-the drop is 1.28% on VDD and 1.38% on VSS. The worst point of both rails is at
-the benchmark macro.
+the drop is 1.28% on VDD and 1.38% on VSS, with the worst point of both rails
+at the benchmark macro. With every other pad left out, as in the Power section,
+it rises to 1.85% on VDD and 1.82% on VSS (run record IR drop: feed margin),
+against 1.64% and 1.91% for release 1.0 and the ECO. The feed that you provide
+stays the full one.
 
 Scan hold is longer. The FF view gives ``scan_in[0]`` a hold of 145.8 ps
 against ``ring_clk`` and the other scan inputs at most 131.4 ps

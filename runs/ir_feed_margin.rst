@@ -90,6 +90,35 @@ more than 0.001%::
             pass drop/VSS: 1.9064 % (at most 2), 13.3 mV at sram_clock_buffer5925 (85.563, 100.98)
             note: static, with ideal supplies: VDD at the 30 points of power.sources; VSS at the 30 points of power.sources
 
+900 ps grade
+------------
+
+``make fast-ir-half-feed`` derives the checkerboard from
+``signoff/pricing_engine_fast.toml``, whose macro figures are scaled to the
+900 ps clock, and runs the drop check on the grade's final layout. With the
+full feed the grade's first full sign-off read 1.28% on VDD and 1.38% on VSS,
+both at the benchmark macro. With half the feed both rails passed, closer to
+the limit on VDD than release 1.0 and with more margin on VSS, and the worst
+points moved to two SRAM clock buffers beside the store column::
+
+    PASS  ir           2 of 2 items passed, 862 s
+            pass drop/VDD: 1.8469 % (at most 2), 12.9 mV at sram_clock_buffer6376 (92.016, 140.13)
+            pass drop/VSS: 1.8203 % (at most 2), 12.7 mV at sram_clock_buffer6350 (92.016, 139.86)
+            note: static, with ideal supplies: VDD at the 30 points of power.sources; VSS at the 30 points of power.sources
+
+=====================================  ==================  ==================
+layout and feed                        VDD drop            VSS drop
+=====================================  ==================  ==================
+release 1.0, 20 bumps a rail           1.20%, 8.38 mV      1.46%, 10.2 mV
+release 1.0, 10 bumps a rail           1.64%, 11.5 mV      1.91%, 13.3 mV
+release 1.1 ECO, 10 bumps a rail       1.64%, 11.5 mV      1.91%, 13.3 mV
+900 ps grade, 20 bumps a rail          1.28%, 8.98 mV      1.38%, 9.64 mV
+900 ps grade, 10 bumps a rail          1.85%, 12.9 mV      1.82%, 12.7 mV
+=====================================  ==================  ==================
+
+The grade's clock buffers and cells stand elsewhere than release 1.0's, so its
+worst points are its own. Its VDD margin with half the feed is 0.15% (1.1 mV).
+
 Not checked
 -----------
 
@@ -101,4 +130,6 @@ Not checked
 - The macros' power is what their typical Liberty and the specification's
   additions give, so both runs are estimates, as the full sign-off's drop is.
 - ``make ir-half-feed`` runs the generator and the half-feed run with the
-  commands above, which were run by hand for this record.
+  commands above, which were run by hand for release 1.0's part of this
+  record. The ECO's and the 900 ps grade's parts were run by their make
+  targets.
