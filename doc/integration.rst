@@ -284,7 +284,8 @@ clock         corner  latency             skew      port registers, mean arrival
 ============  ======  ==================  ========  ==================================
 
 The latencies come from ``make fast-signoff-checks`` and the means from the
-sign-off's clock check, both on the first full sign-off of the grade.
+sign-off's clock check, both in the release run of release 1.2, which repeated
+the grade's first full sign-off figure for figure.
 
 The grade draws 48.3 mW at the workload at TT (37.5 mW in the macros, leakage
 0.95 mW), against 44.7 mW for release 1.1. With the feed of the Power section

@@ -228,6 +228,11 @@ The worst setup path is the tick solver's state into a clock gate enable
 SS), and the worst hold a scan path at FF (``lanes[0].u_lane.addend0[36]`` to a
 scan input in the dispatcher, +9.4 ps).
 
+The release run of release 1.2 rebuilt the grade from a clean checkout with
+the same final DEF and views, and gave SIGNOFF PASS with 32 checks passed,
+``record`` and the release-only fault included, and every figure as above
+(run record Releases).
+
 The two grades
 --------------
 

@@ -1,6 +1,50 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``548ac4f``. It adds the 900 ps grade (run record 900 ps
+grade). Its release run built release 1.0, then the ECO of release 1.1, then
+the 900 ps grade from its own synthesis, from a clean clone of that commit with
+an empty ``build/``, and signed off all three with the own checks after each::
+
+    make signoff SIGNOFF_ARGS=--release
+
+It ran on 8 threads and exited with 0 after 6,153 s (103 minutes), beside a CI
+run of the same commit in another clone for its first 18 minutes. Release 1.0
+and the ECO were rebuilt byte for byte: their route and final DEF and final
+netlists equal those of release 1.1's release run, and ``rebuilt`` found their
+committed views equal to the ones just built. The 900 ps grade's final DEF
+equals the one of its first full sign-off, and its views equal the committed
+ones in ``views/fast/``.
+
+===========================  ========================  ========================  ========================
+figure                       release 1.0               release 1.1 (ECO)         900 ps grade
+===========================  ========================  ========================  ========================
+verdict                      SIGNOFF PASS, 31 passed   SIGNOFF PASS, 32 passed   SIGNOFF PASS, 32 passed
+not applicable               frozen, antenna, levels   antenna, levels           antenna, levels
+setup, SS                    +18.8 ps                  +18.8 ps                  +15.0 ps
+hold, FF / TT / SS           +2.8 / +7.6 / +13.3 ps    +2.8 / +7.7 / +14.1 ps    +9.4 / +18.3 / +28.9 ps
+IR drop, VSS / VDD           1.46% / 1.20%             1.46% / 1.20%             1.38% / 1.28%
+power at the workload        44.8 mW                   44.7 mW                   48.3 mW
+synthesized cells            62,119                    63,087                    59,392
+planted faults               11 of 11                  11 of 11                  12 of 12
+frozen                       not applicable            pins, pin order,          pins, pin order,
+                                                       outline, placement        outline of release 1.0
+own checks                   reset 30, scan 99,        reset 30, scan 99,        reset 30, scan 99,
+                             measure 6, views 289,     measure 6, views 289,     measure 6, views 289,
+                             289, 14, 15, netlist      289, 14, 15, netlist      289, 14, 15, netlist
+                             equal                     equal                     equal
+===========================  ========================  ========================  ========================
+
+The 900 ps grade's configuration judged ``frozen`` against release 1.0's final
+DEF, ``goals`` on the throughput in cycles and in ns and on the outline,
+``rebuilt`` on its LEF and Liberty in ``views/fast/``, the twelve faults of
+``signoff/fast_faults.toml`` with the release-only views fault, and ``record``
+against its rows of ``runs/signoff.csv``. Every figure equals the grade's first
+full sign-off and its run with ``--record``.
+
 Release 1.1
 -----------
 

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Release 1.1 is commit ``9480ae0``, whose release run rebuilt release 1.0 and
+Release 1.2 is commit ``548ac4f``, whose release run built release 1.0, the
+ECO of release 1.1 and the 900 ps grade from a clean checkout and gave SIGNOFF
+PASS for all three (record Releases). Release 1.1 is commit ``9480ae0``, whose release run rebuilt release 1.0 and
 the ECO of status counter 9 from a clean checkout and gave SIGNOFF PASS for
 both (record Releases). Release 1.0 is commit ``a8480ca``, whose release run gave SIGNOFF PASS on the
 layout of the fifth full sign-off, rebuilt from a clean checkout. The hand-off
@@ -77,6 +79,8 @@ ps grade)
 900 ps, leakage recovery              leakage       +15.0      0         +10.5       not run   not run     not read
 900 ps, first full sign-off (record   sign-off      +15.0      0         +9.4        0         0           11,778
 only failed)
+release 1.2, PASS for all three       sign-off      +15.0      0         +9.4        0         0           11,778
+(Releases), 900 ps grade's row
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

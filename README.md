@@ -14,16 +14,32 @@ and 900 ps.
 
 ## Status
 
-**The 900 ps grade** is a new implementation of release 1.1's function at a
-900 ps main clock (1.111 GHz), from synthesis to GDS, on release 1.0's die and
-pins (run record [900 ps grade](runs/fast_grade.rst)). Its layout is built by
-commit `e9f07ae` and later commits change no input of it. Its first full
-sign-off, `signoff/pricing_engine_fast.toml`, passed 31 checks, with `frozen`
-(pins, pin order and outline of release 1.0), `goals`, `rebuilt` and `faults`
-judged, and failed only `record`, because `runs/signoff.csv` had no figures of
-the grade yet. The own checks passed on its netlist, DEF and views. It is not
-yet released: release 1.2 needs the release run of all three configurations.
-Its targets are in the second table below.
+**Release 1.2** is commit `548ac4f`. It adds the 900 ps grade: a new
+implementation of release 1.1's function at a 900 ps main clock (1.111 GHz),
+from synthesis to GDS, on release 1.0's die and pins (run record
+[900 ps grade](runs/fast_grade.rst)). Its release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of that commit with an empty
+`build/`, built and signed off all three configurations in 103 minutes on
+8 threads, and gave **SIGNOFF PASS** for each (run record
+[Releases](runs/release.rst)):
+
+| configuration | verdict | judged beside the checks of every layout |
+|---|---|---|
+| release 1.0, `signoff/pricing_engine.toml` | SIGNOFF PASS, 31 passed | `goals`, `rebuilt`, `faults` 11 of 11, `record` |
+| release 1.1 ECO, `signoff/pricing_engine_eco.toml` | SIGNOFF PASS, 32 passed | `frozen`, `goals`, `rebuilt`, `faults` 11 of 11, `record` |
+| 900 ps grade, `signoff/pricing_engine_fast.toml` | SIGNOFF PASS, 32 passed | `frozen` (release 1.0's pins, pin order and outline), `goals`, `rebuilt`, `faults` 12 of 12, `record` |
+
+`antenna` and `levels` are not applicable to any of them, and `frozen` not to
+release 1.0. The project's own checks passed on all three layouts: reset X
+check 30, scan shift 99, layout measurements 6, and the views check (SS and FF
+timing 289 each, LEF 14, constraints 15, netlist proved equal). Release 1.0
+and the ECO came out byte for byte as before, and the 900 ps grade as its
+committed views. The 900 ps grade's LEF equals release 1.0's, so it drops
+into the same place on the chip. You integrate it from `views/fast/` with the
+integration notes' section 900 ps grade. The commits after `548ac4f` change
+only documents and records.
+
+The 970 ps grade keeps its status below.
 
 **Release 1.1** is commit `9480ae0`. It adds status counter 9, which
 counts quotes sent with status `TERMS_ERROR`, as a functional ECO on the routed
@@ -33,8 +49,9 @@ run, `make signoff SIGNOFF_ARGS=--release` on a clean checkout with an empty
 both configurations, `signoff/pricing_engine.toml` and
 `signoff/pricing_engine_eco.toml`, with `frozen`, `goals`, `rebuilt`, `faults`
 and `record` judged, and the project's own checks passed on both layouts (run
-record [Releases](runs/release.rst)). Every figure below comes from that run
-unless the last column says otherwise. The same command, run again from a new
+record [Releases](runs/release.rst)). Every figure of the first table below
+comes from that run unless the last column says otherwise, and release 1.2's
+release run repeated them. The same command, run again from a new
 clean clone of commit `9fbda94`, which differs only in documents and records,
 gave the same verdicts and figures.
 
@@ -58,10 +75,11 @@ What is open or estimated:
   are black boxes in DRC and LVS.
 - The IR drop rests on the chip's feed that the integration notes require (20
   bumps a rail on the M9 straps). With every other bump it is 1.91% on
-  release 1.0 ([IR drop: feed margin](runs/ir_feed_margin.rst)), and that run
-  was not repeated on the ECO layout.
-- Hold at FF is +2.8 ps on `scan_in[6]`, so the chip's scan routing must give
-  the hold that the integration notes state.
+  release 1.0 and on the ECO, and 1.85% on the 900 ps grade
+  ([IR drop: feed margin](runs/ir_feed_margin.rst)), close to the 2% limit.
+- Hold at FF is +2.8 ps on `scan_in[6]` at 970 ps, so the chip's scan routing
+  must give the hold that the integration notes state. At 900 ps the worst
+  hold is +9.4 ps at FF, on a scan path inside the engine.
 - Four mutants survive, each argued in the [verification notes](doc/verification.rst)
   to be invisible at the ports.
 - Four of the ECO's new flops sit 58 to 76 um from their scan chain neighbours,
@@ -107,27 +125,27 @@ Targets of the release 1.1 layout:
 | hand-off views | equal to flat timing within 1.5 ps or 0.5% | largest 2.5 ps of 3.1 allowed (`scan_out[8]` at SS), LEF, netlist and constraints PASS | `make eco-checks` |
 | planted faults | each own check fails on its fault | 11 of 11 for the ECO, 11 of 11 for release 1.0 | release run |
 
-Targets of the 900 ps grade, from its first full sign-off:
+Targets of the 900 ps grade, from the release run of release 1.2:
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV | 900 ps, setup slack >= 0 | +15.0 ps (`func`), +821 ps (`shift`) | first full sign-off |
-| hold, SS, TT and FF | slack >= 0 | +9.4 ps (FF), +18.3 ps (TT), +28.9 ps (SS), both modes | first full sign-off |
-| port budgets | shares of 900 ps: req 585/585 ps, tick 408.6 ps, quote 399.6/445.5 ps, others 450 ps; ring 4 ns | `sdc` and `slack` PASS | first full sign-off |
-| port registers from the mean clock arrival | within 30 ps | 7.4 ps | first full sign-off |
-| clock latency and skew | | `clk` 228.0 to 313.4 ps at SS, 143.3 to 187.5 ps at FF | `make fast-signoff-checks` |
-| static IR drop, scaled macro power | 2% per rail | 1.38% (VSS), 1.28% (VDD) | first full sign-off |
-| routing layers, DRC, LVS | as release 1.0 | PASS, 0 router violations | first full sign-off |
-| drop-in: pins, pin order, outline | release 1.0's | unchanged (`frozen`), LEF equal to release 1.0's | first full sign-off |
-| cells | about 50,000 placed | 59,392 synthesized, 77,288 placed | first full sign-off |
-| scan | 16 chains balanced within one flop | 16 chains of 803 to 804 flops | `make fast-signoff-checks` |
-| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 4.2%, LVT 13.6%, RVT 82.3% | `make fast-signoff-checks` |
-| throughput | <= 12 cycles and <= 10.8 ns a quote | 11.419 cycles, 10.277 ns | first full sign-off |
-| coverage | 90% of lines and branches | 99.1% lines, 97.3% branches | first full sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 95% | first full sign-off |
-| power at the workload | | 48.3 mW (37.5 mW in the macros), leakage 0.95 mW at TT | first full sign-off |
-| hand-off views | equal to flat timing within 1.5 ps or 0.5% | timing, LEF, netlist and constraints PASS | `make fast-signoff-checks` |
-| planted faults | each own check fails on its fault | 11 of 11 (the release-only fault not run) | first full sign-off |
+| main clock, SS 0.63 V 100 C, 5% OCV | 900 ps, setup slack >= 0 | +15.0 ps (`func`), +821 ps (`shift`) | release run |
+| hold, SS, TT and FF | slack >= 0 | +9.4 ps (FF), +18.3 ps (TT), +28.9 ps (SS), both modes | release run |
+| port budgets | shares of 900 ps: req 585/585 ps, tick 408.6 ps, quote 399.6/445.5 ps, others 450 ps; ring 4 ns | `sdc` and `slack` PASS | release run |
+| port registers from the mean clock arrival | within 30 ps | 7.4 ps | release run |
+| clock latency and skew | | `clk` 228.0 to 313.4 ps at SS, 143.3 to 187.5 ps at FF | `make fast-signoff-checks`, release run |
+| static IR drop, scaled macro power | 2% per rail | 1.38% (VSS), 1.28% (VDD) | release run |
+| routing layers, DRC, LVS | as release 1.0 | PASS, 0 router violations | release run |
+| drop-in: pins, pin order, outline | release 1.0's | unchanged (`frozen`), LEF equal to release 1.0's | release run |
+| cells | about 50,000 placed | 59,392 synthesized, 77,288 placed | release run |
+| scan | 16 chains balanced within one flop | 16 chains of 803 to 804 flops | `make fast-signoff-checks`, release run |
+| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 4.2%, LVT 13.6%, RVT 82.3% | `make fast-signoff-checks`, release run |
+| throughput | <= 12 cycles and <= 10.8 ns a quote | 11.419 cycles, 10.277 ns | release run |
+| coverage | 90% of lines and branches | 99.1% lines, 97.3% branches | release run |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 95% | release run |
+| power at the workload | | 48.3 mW (37.5 mW in the macros), leakage 0.95 mW at TT | release run |
+| hand-off views | equal to flat timing within 1.5 ps or 0.5% | timing, LEF, netlist and constraints PASS | `make fast-signoff-checks`, release run |
+| planted faults | each own check fails on its fault | 12 of 12 | release run |
 
 ## Using the repository
 
