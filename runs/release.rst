@@ -45,6 +45,11 @@ DEF, ``goals`` on the throughput in cycles and in ns and on the outline,
 against its rows of ``runs/signoff.csv``. Every figure equals the grade's first
 full sign-off and its run with ``--record``.
 
+A clean clone of the same commit ran ``.ci/run`` with an empty ``HOME`` beside
+the release run and exited with 0 after 1,067 s. It adds the 900 ps grade's
+``lock``, ``design`` and ``bench`` at 900 ps, and its flow through placement
+with the equivalence proof and the early sign-off, to the earlier CI.
+
 Release 1.1
 -----------
 

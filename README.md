@@ -56,7 +56,9 @@ clean clone of commit `9fbda94`, which differs only in documents and records,
 gave the same verdicts and figures.
 
 Release 1.0 (commit `a8480ca`) is still rebuilt byte for byte and signed off by
-the same command. Its RTL and flow scripts are unchanged. The ECO's RTL and
+the same command. Its RTL is unchanged, and the flow scripts and constraints,
+which now carry the grade's period, budgets and outline as settings, rebuild it
+byte for byte. The ECO's RTL and
 testbench changes are the patches in `eco/`, which `make eco-source` applies
 to a copy under `build/eco/src`, and the ECO is the stage `make eco` on the
 release database. It added 264 cells and rerouted 424 nets, and moved or
