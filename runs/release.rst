@@ -49,6 +49,8 @@ A clean clone of the same commit ran ``.ci/run`` with an empty ``HOME`` beside
 the release run and exited with 0 after 1,067 s. It adds the 900 ps grade's
 ``lock``, ``design`` and ``bench`` at 900 ps, and its flow through placement
 with the equivalence proof and the early sign-off, to the earlier CI.
+A clean clone of commit ``c565d03``, which differs only in documents and
+records, ran it again alone and exited with 0 after 826 s.
 
 Release 1.1
 -----------
