@@ -37,7 +37,7 @@ define input_sum
 endef
 
 # run a stage with its log, show its progress lines, and tell its time
-PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Clock tree|Routing|Leakage|ECO|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
+PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Spare cells|Decap|Clock tree|Routing|Leakage|ECO|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
 define run_stage
 	@echo "$(1): started, log in $(FLOW)/$(1).log"
 	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW)/$(1).log | awk '/$(PROGRESS)/ { print; fflush() }' \
@@ -70,11 +70,36 @@ $(FLOW)/floorplan.sum: FORCE | $(FLOW)/synth/$(TOP).v
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.sum
 	$(call run_stage,floorplan,SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/floorplan.tcl)
 
-$(FLOW)/place.sum: FORCE | $(FLOW)/floorplan.odb
-	$(call input_sum,$(FLOW)/floorplan.odb flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+# spare cells and decap
+# With SPARES=1 global placement is a stage of its own, and the spare cells are inserted after it. With
+# DECAP=1 the decap cells go into the free rows between the clock tree and routing.
+SPARES ?= 0
+DECAP ?= 0
+PLACE_START = $(if $(filter 1,$(SPARES)),$(FLOW)/spares.odb,$(FLOW)/floorplan.odb)
+ROUTE_START = $(if $(filter 1,$(DECAP)),$(FLOW)/decap.odb,$(FLOW)/cts.odb)
+
+.PHONY: global spares decap
+global: $(FLOW)/global.odb
+spares: $(FLOW)/spares.odb
+decap: $(FLOW)/decap.odb
+
+$(FLOW)/global.sum: FORCE | $(FLOW)/floorplan.odb
+	$(call input_sum,$(FLOW)/floorplan.odb flow/setup.tcl flow/global.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(FLOW)/global.odb: $(FLOW)/global.sum
+	$(call run_stage,global,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/global.tcl)
+
+$(FLOW)/spares.sum: FORCE | $(FLOW)/global.odb
+	$(call input_sum,$(FLOW)/global.odb flow/setup.tcl flow/spares.tcl $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(FLOW)/spares.odb: $(FLOW)/spares.sum
+	$(call run_stage,spares,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/spares.tcl)
+
+$(FLOW)/place.sum: FORCE | $(PLACE_START)
+	$(call input_sum,$(PLACE_START) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS) $(SPARES))
 
 $(FLOW)/place.odb: $(FLOW)/place.sum
-	$(call run_stage,place,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/place.tcl)
+	$(call run_stage,place,PLACE_SPARES=$(SPARES) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/place.tcl)
 
 $(FLOW)/equivalence.sum: FORCE | $(FLOW)/place.odb
 	$(call input_sum,$(FLOW)/place.odb $(DESIGN_JSON) $(RTL) $(EQUIV_FILES),$(EQUIV_VERSION) $(SYNTH_VERSION) $(EQUIVALENCE) $(EQUIV_THREADS))
@@ -105,11 +130,17 @@ $(FLOW)/cts.sum: FORCE | $(FLOW)/place.odb
 $(FLOW)/cts.odb: $(FLOW)/cts.sum
 	$(call run_stage,cts,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/cts.tcl)
 
-$(FLOW)/route.sum: FORCE | $(FLOW)/cts.odb
-	$(call input_sum,$(FLOW)/cts.odb flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+$(FLOW)/decap.sum: FORCE | $(FLOW)/cts.odb
+	$(call input_sum,$(FLOW)/cts.odb flow/setup.tcl flow/decap.tcl flow/check_supply.tcl $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(FLOW)/decap.odb: $(FLOW)/decap.sum
+	$(call run_stage,decap,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/decap.tcl)
+
+$(FLOW)/route.sum: FORCE | $(ROUTE_START)
+	$(call input_sum,$(ROUTE_START) flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
 
 $(FLOW)/route.odb: $(FLOW)/route.sum
-	$(call run_stage,route,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/route.tcl)
+	$(call run_stage,route,ROUTE_START=$(ROUTE_START) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/route.tcl)
 
 # The leakage recovery writes the final DEF and netlist, which the stream, sign-off and views read.
 $(FLOW)/leakage.sum: FORCE | $(FLOW)/route.odb
@@ -362,6 +393,7 @@ FAST_PATCHES := $(sort $(wildcard fast/*.patch))
 FAST_SIGNOFF_OUT ?= build/signoff_fast
 FAST_CHECKS ?= build/checks/fast
 FAST_SETTINGS = FLOW=$(FAST)/flow VIEWS=$(FAST)/views DESIGN_JSON=$(FAST_DESIGN_JSON) FLOOR_ABSTRACT=views/pricing_engine.lef \
+  SPARES=1 DECAP=1 \
   SYNTH_OPTIONS='$(FAST_SYNTH_OPTIONS)' \
   FLOW_SDC=constraints/flow_fast.sdc FLOW_SHIFT_SDC=constraints/shift_fast.sdc \
   FUNC_SDC=constraints/func_fast.sdc SHIFT_SDC=constraints/shift_fast.sdc MEASURE_SDC=constraints/func_fast.sdc \

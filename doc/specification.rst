@@ -221,6 +221,84 @@ take the east end of the die, one above the other, next to the quote pins.
 The west edge carries 229 pins and the east 130, on M4 and M6. The south edge
 carries the ring and scan pins on M5 and M7.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the 900 ps grade carries spare cells, so that a late change
+can go in by metal alone. They stand in clusters, each of 16 spare cells and
+a ``TIELOx1`` that ties their inputs low:
+
+==========  ======================  =====================================
+kind        cell                    in a cluster
+==========  ======================  =====================================
+NAND2       ``NAND2x1``             2
+NOR2        ``NOR2x1``              2
+inverter    ``INVx2``               2
+XOR, XNOR   ``XOR2x1``, ``XNOR2x1`` 1 each
+AOI, OAI    ``AOI21x1``,            1 each
+            ``OAI21x1``,
+            ``AOI22x1``,
+            ``OAI22x1``
+2-to-1 mux  ``AO22x1``              1, with an inverter on the select
+buffer      ``BUFx4``               1
+scan flop   ``SDFHx1``              2
+==========  ======================  =====================================
+
+Every spare cell is RVT. The kit has no mux cell, so an ``AO22x1`` and one of
+the cluster's inverters make one. The mix follows what changes need. The
+release 1.1 ECO, a new 32-bit counter, took 216 cells: 33 flops, 55 inverters,
+82 AND-OR and OR-AND gates (mostly ``AO21`` and ``OA211``), 23 two-input gates,
+one XOR and one buffer. The fixes that a metal change most often makes are a
+qualified condition (a NAND2 or NOR2 with an inverter, or an AOI21 or OAI21), a
+changed decode of a status or state field (an XOR or XNOR, as in counter 2 of
+release 1.3), a changed select (the mux), a polarity (an inverter), a long net
+(the buffer) and a state bit (a flop). A whole new counter needs several
+clusters.
+
+The clusters follow the logic. The standard-cell area is cut into tiles of
+21.6 um (80 rows), and every tile with at least 25 cells after global placement
+gets a cluster at the centroid of its cells. A tile with a quarter more cells
+than the mean, or whose registers come a third or more from the lanes, the
+reciprocal and accrual units and the control registers, gets two, at the
+centroids of its west and east halves. This gives 104 clusters, 39 tiles with
+two, for 1,664 spare cells and 104 tie cells, 2.7% of the placed cells.
+About 95% of the cells lie within 10.7 um of a cluster, and the farthest, a
+port register at the west edge, lies 27.6 um away. ``scripts/spare_census.py``
+counts them and measures the reach on any DEF of the grade.
+
+The spares are inserted after global placement, before the scan stitch and
+the port buffers, and the detailed placement legalizes them with the rest.
+Their gates and tie cells are dont_touch from insertion. The spare flops take
+``clk``, so the clock tree reaches them, and ``scan_en``; the scan stitch puts
+them on the chains by location with every other flop, so the chains stay 16
+and differ by at most one flop, and a flop that an ECO takes is already on a
+chain and scanned. They become dont_touch once the tree is built, because the
+tree builder stops on a dont_touch sink. Their D input is tied low, so in a
+capture they load 0.
+
+Decap
+~~~~~
+
+Decap cells fill part of the free rows between the clock tree and routing. The
+workload draws 48.3 mW at 0.7 V in a 900 ps cycle (release 1.2), 62 pC a
+cycle, which is 89 pF switched. Decap that carried a clock edge's burst alone
+would need several times that, and the free rows after the clock tree
+(11,966 um2) hold about 230 pF at most. The amount is therefore set by room: a
+quarter of the free sites, and at most half of any tile's, so that the repair
+on the global routes, fill and later changes keep room everywhere. That gives
+about 3,000 um2 and 56 pF, in ``DECAPx10``, ``DECAPx6`` and ``DECAPx4`` cells
+(about 6.2, 3.7 and 2.5 fF, counting 0.103 fF a fin of gate, from the input
+capacitance of ``INVx1``).
+
+Decap goes first where the switching is. Tiles of 10.8 um are weighed by their
+cells: a clock buffer or clock gate counts 12, a flop 3 and any other cell 1,
+and a tile whose registers are mostly the lanes' and the reciprocal unit's
+counts twice. The tiles are filled in order of weight, one cell a gap at a
+time, so that a tile's decap spreads over its rows, each cell leaving two sites
+free beside it. Fillers take the rest after routing. Decap and fillers are
+physical cells: the static drop does not count their charge, and the threshold
+census leaves them out, while the spare cells are in it.
+
 Power
 -----
 

@@ -35,6 +35,13 @@ clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -sink_clustering_size 24 \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf BUFx16f_ASAP7_75t_L
 
+# hold the spare flops
+# The tree builder stops on a sink that is dont_touch, so the spares stage leaves its flops free and
+# they are held from here on.
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 # trace a clock net back to its port
 # Returns the port name, with "gated" in front when an integrated clock gate stands on the way.
 proc clock_source {net} {

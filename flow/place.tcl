@@ -2,13 +2,19 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/floorplan.odb
-read_sdc $::env(FLOW_SDC)
-set_routing_layers -signal M1-M7 -clock M4-M7
-
 # global placement
-puts "Placement: global placement, timing-driven"
-global_placement -timing_driven -density 0.60
+# Where the flow inserts spare cells, global placement is a stage of its own ahead of them.
+if {$::env(PLACE_SPARES)} {
+  read_db $build/spares.odb
+  read_sdc $::env(FLOW_SDC)
+  set_routing_layers -signal M1-M7 -clock M4-M7
+} else {
+  read_db $build/floorplan.odb
+  read_sdc $::env(FLOW_SDC)
+  set_routing_layers -signal M1-M7 -clock M4-M7
+  puts "Placement: global placement, timing-driven"
+  global_placement -timing_driven -density 0.60
+}
 
 # stitch the scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

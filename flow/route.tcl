@@ -5,7 +5,7 @@ set corners {ss ff}
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
-read_db $build/cts.odb
+read_db $::env(ROUTE_START)
 set ::clock_tree_built 1
 read_modes
 
