@@ -235,7 +235,8 @@ index  counts
 =====  ==============================================================
 0      requests accepted at the request port
 1      quotes sent
-2      quotes sent with a status other than ``PRICED``
+2      quotes sent with a status other than ``PRICED`` (900 ps grade
+       from release 1.3: ``PRICE_RANGE`` or ``YIELD_RANGE``)
 3      ticks received
 4      ticks solved and written
 5      ticks dropped because the tick queue was full
@@ -246,11 +247,17 @@ index  counts
 =====  ==============================================================
 
 Counters 1, 2 and 9 count a quote in the same cycle, once for each transfer
-(``quote_valid`` and ``quote_ready`` high), so counter 2 counts every quote
-that counter 9 counts. Indices 10 and up read zero.
+(``quote_valid`` and ``quote_ready`` high). Indices 10 and up read zero.
 
 Counter 9 is a change of release 1.1. In release 1.0 it does not exist, and
-index 9 reads zero.
+index 9 reads zero. In release 1.1, counter 2 counts every quote that counter 9
+counts, so the quotes sent as ``PRICED`` are counter 1 less counter 2.
+
+Counter 2 of the 900 ps grade is a change of release 1.3. It counts only the
+quotes sent with status ``PRICE_RANGE`` or ``YIELD_RANGE``, and a quote with
+status ``TERMS_ERROR`` is counted in counter 9 alone. The quotes sent as
+``PRICED`` are then counter 1 less counters 2 and 9. The 970 ps grade keeps
+release 1.1's counter 2.
 
 Order on shared resources
 -------------------------
