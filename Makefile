@@ -37,7 +37,7 @@ define input_sum
 endef
 
 # run a stage with its log, show its progress lines, and tell its time
-PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Spare cells|Decap|Clock tree|Routing|Leakage|ECO|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
+PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Spare cells|Decap|Metal ECO|metal_route|ECO netlist|Clock tree|Routing|Leakage|ECO|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
 define run_stage
 	@echo "$(1): started, log in $(FLOW)/$(1).log"
 	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW)/$(1).log | awk '/$(PROGRESS)/ { print; fflush() }' \
@@ -432,15 +432,142 @@ fast-commit-views: $(FAST_DESIGN_JSON)
 	@mkdir -p views/fast
 	cp $(FAST)/views/$(TOP).lef $(FAST)/views/$(TOP)_ss.lib $(FAST)/views/$(TOP)_ff.lib views/fast/
 
+# release 1.3 metal ECO of the 900 ps grade
+# The grade's layout is changed in its metal alone. Its copy of the sources takes the patches in
+# eco/metal/ after the ECO's and the grade's, so that the Makefile's ECO patches stay release 1.1's.
+# The copy is synthesized with the grade's settings, and its netlist is the reference of the metal ECO.
+METAL ?= build/fast_metal
+METAL_FLOW ?= $(METAL)/flow
+METAL_SOURCE := $(METAL)/src
+METAL_DESIGN_JSON := $(METAL)/design.json
+METAL_PATCHES := $(sort $(wildcard eco/metal/*.patch))
+
+.PHONY: metal-source metal-synth
+
+metal-source: $(METAL_DESIGN_JSON)
+metal-synth: $(METAL)/synth/$(TOP).v
+
+$(METAL)/source.sum: FORCE
+	$(call input_sum,$(ECO_COPIED) $(ECO_PATCHES) $(FAST_PATCHES) $(METAL_PATCHES) scripts/eco_design.py,)
+
+$(METAL_DESIGN_JSON): $(METAL)/source.sum
+	@rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp --parents $(ECO_COPIED) $(METAL_SOURCE)/
+	for patch in $(ECO_PATCHES) $(FAST_PATCHES) $(METAL_PATCHES); do patch -s -d $(METAL_SOURCE) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(METAL_SOURCE)/design.json --source $(METAL_SOURCE) \
+	  --clock-period-ns 0.9 --sdc constraints/func_fast.sdc --out $@
+
+METAL_RTL = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_DESIGN_JSON))
+
+$(METAL)/synth.sum: private SYNTH_OPTIONS = $(FAST_SYNTH_OPTIONS)
+$(METAL)/synth.sum: $(METAL_DESIGN_JSON) FORCE
+	$(call input_sum,$(METAL_DESIGN_JSON) $(METAL_RTL) $(CONSTRAINTS) $(SYNTH_FILES),$(SYNTH_VERSION) $(SYNTHESIZE) $(SYNTH_THREADS))
+
+$(METAL)/synth/$(TOP).v: private FLOW = $(METAL_FLOW)
+$(METAL)/synth/$(TOP).v: private SYNTH_OPTIONS = $(FAST_SYNTH_OPTIONS)
+$(METAL)/synth/$(TOP).v: private FLOW_SDC = constraints/flow_fast.sdc
+$(METAL)/synth/$(TOP).v: $(METAL)/synth.sum
+	@rm -rf $(METAL)/synth && mkdir -p $(METAL)/synth $(METAL_FLOW)
+	$(call run_stage,metal_synth,SYNTH_DIR=$(METAL)/synth SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(METAL_RTL)" \
+	  SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIZE))
+
+# The metal ECO stage starts from the base's final database. flow/metal_netlist.py compares the patched
+# synthesis with the base netlist and maps each change onto spare cells, and flow/metal_eco.tcl makes
+# those pin edits and routes the changed nets alone, every other wire held.
+METAL_BASE ?= $(FAST)/flow
+METAL_DB ?= $(METAL_FLOW)/metal_eco.odb
+METAL_FINAL ?= $(METAL_FLOW)/final
+METAL_VIEWS ?= $(METAL)/views
+METAL_VIEWS_WORK ?= $(METAL_FLOW)/views
+METAL_STAGES ?= $(METAL)/synth/stages
+METAL_SIGNOFF_OUT ?= build/signoff_fast_metal
+METAL_LIBERTY = $(foreach flavor,RVT LVT SLVT,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_,\
+  AO_$(flavor)_SS_nldm_211120.lib.gz INVBUF_$(flavor)_SS_nldm_220122.lib.gz OA_$(flavor)_SS_nldm_211120.lib.gz \
+  SIMPLE_$(flavor)_SS_nldm_211120.lib.gz SEQ_$(flavor)_SS_nldm_220123.lib))
+METAL_SDC = FLOW_SDC=constraints/flow_fast.sdc FLOW_SHIFT_SDC=constraints/shift_fast.sdc FUNC_SDC=constraints/func_fast.sdc \
+  SHIFT_SDC=constraints/shift_fast.sdc
+MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_128x64.lef)
+
+.PHONY: metal-eco metal-gds metal-views metal-commit-views metal-picture metal-signoff-command metal-signoff-checks
+
+metal-eco: $(METAL_DB)
+metal-gds: $(METAL_FINAL)/$(TOP).gds
+metal-views: $(METAL_VIEWS)/$(TOP)_ff.lib
+
+$(METAL_FLOW)/metal.sum: FORCE | $(METAL_BASE)/leakage.odb $(METAL)/synth/$(TOP).v
+	$(call input_sum,$(METAL_BASE)/leakage.odb $(METAL_BASE)/final/$(TOP).v $(METAL_BASE)/final/$(TOP).def \
+	  $(METAL)/synth/$(TOP).v flow/metal_netlist.py flow/metal_eco.tcl $(wildcard flow/metal_route.py) flow/setup.tcl \
+	  flow/reports.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(METAL_DB): private FLOW = $(METAL_FLOW)
+$(METAL_DB): $(METAL_FLOW)/metal.sum
+	@rm -rf $(METAL_FINAL) && mkdir -p $(METAL_FLOW)
+	$(call run_stage,metal_netlist,$(PYTHON) flow/metal_netlist.py --base $(METAL_BASE)/final/$(TOP).v \
+	  --base-def $(METAL_BASE)/final/$(TOP).def --reference $(METAL)/synth/$(TOP).v --liberty $(METAL_LIBERTY) \
+	  --macro-lef $(MACRO_LEFS) --edits $(METAL_FLOW)/edits.tcl --report $(METAL_FLOW)/edits.json)
+	$(call run_stage,metal_eco,METAL_BASE=$(METAL_BASE) METAL_BUILD=$(METAL_FLOW) METAL_EDITS=$(METAL_FLOW)/edits.tcl \
+	  FLOW_THREADS=$(PNR_THREADS) $(METAL_SDC) $(PLACE_AND_ROUTE) flow/metal_eco.tcl)
+
+$(METAL_FLOW)/gds.sum: FORCE | $(METAL_DB)
+	$(call input_sum,$(METAL_FINAL)/$(TOP).def flow/stream.py,$(shell $(KLAYOUT) -v))
+
+$(METAL_FINAL)/$(TOP).gds: private FLOW = $(METAL_FLOW)
+$(METAL_FINAL)/$(TOP).gds: $(METAL_FLOW)/gds.sum
+	$(call run_stage,metal_gds,$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(FLOW_HOME)/platforms/asap7 -rd design=$(TOP) \
+	  -rd def_file=$(METAL_FINAL)/$(TOP).def -rd gds_file=$@ -rd allow_empty='fakeram.*')
+
+$(METAL_FLOW)/views.sum: FORCE | $(METAL_DB) $(METAL_FINAL)/$(TOP).gds
+	$(call input_sum,$(METAL_DB) $(METAL_FINAL)/$(TOP).gds flow/setup.tcl flow/views.tcl flow/timing_view.tcl \
+	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+
+$(METAL_VIEWS)/$(TOP)_ff.lib: private FLOW = $(METAL_FLOW)
+$(METAL_VIEWS)/$(TOP)_ff.lib: $(METAL_FLOW)/views.sum
+	@rm -rf $(METAL_VIEWS) $(METAL_VIEWS_WORK) && mkdir -p $(METAL_VIEWS) $(METAL_VIEWS_WORK)
+	cp $(METAL_FINAL)/$(TOP).gds $(METAL_VIEWS)/$(TOP).gds
+	$(call run_stage,views,VIEWS_DB=$(METAL_DB) VIEWS_DIR=$(METAL_VIEWS) FLOW_THREADS=$(PNR_THREADS) \
+	  $(METAL_SDC) $(PLACE_AND_ROUTE) flow/views.tcl)
+	$(call run_stage,views_ss,VIEWS_DB=$(METAL_DB) VIEWS_DIR=$(METAL_VIEWS) VIEWS_WORK=$(METAL_VIEWS_WORK) VIEW_CORNER=ss \
+	  FLOW_THREADS=$(PNR_THREADS) $(METAL_SDC) \
+	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+	$(PYTHON) flow/adjust_view.py --model $(METAL_VIEWS_WORK)/$(TOP)_ss.lib --arrivals $(METAL_VIEWS_WORK)/$(TOP)_ss_outputs.csv \
+	  --corner ss --out $(METAL_VIEWS)/$(TOP)_ss.lib
+	$(call run_stage,views_ff,VIEWS_DB=$(METAL_DB) VIEWS_DIR=$(METAL_VIEWS) VIEWS_WORK=$(METAL_VIEWS_WORK) VIEW_CORNER=ff \
+	  FLOW_THREADS=$(PNR_THREADS) $(METAL_SDC) \
+	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
+	$(PYTHON) flow/adjust_view.py --model $(METAL_VIEWS_WORK)/$(TOP)_ff.lib --arrivals $(METAL_VIEWS_WORK)/$(TOP)_ff_outputs.csv \
+	  --corner ff --out $@
+
+metal-commit-views: metal-views
+	@mkdir -p views/fast_metal
+	cp $(METAL_VIEWS)/$(TOP)_ss.lib $(METAL_VIEWS)/$(TOP)_ff.lib views/fast_metal/
+
+# picture of the changed cells and wires over the base, 800 pixels wide
+metal-picture: $(METAL_DB)
+	$(PYTHON) flow/eco_picture.py --release $(METAL_BASE)/final/$(TOP).def --eco $(METAL_FINAL)/$(TOP).def \
+	  --lef $(MACRO_LEFS) --out runs/metal_layout.png
+
+metal-signoff-command: metal-source metal-gds metal-views
+	$(call run_stage,metal_signoff,signoff run signoff/pricing_engine_fast_metal.toml --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS))
+
+metal-signoff-checks: metal-gds metal-views
+	$(MAKE) -k metal-checks METAL_SIGNOFF_OUT=$(METAL_SIGNOFF_OUT)
+
 # own checks
 include scripts/checks.mk
 
 # continuous integration
 # The testbench, coverage and mutants run on the RTL, and the flow runs through placement. Each
-# check stops the run on a failure; items listed in signoff/pending leave the verdict open.
-.PHONY: ci ci-function ci-flow ci-fast
+# check stops the run on a failure; items listed in signoff/pending leave the verdict open. The copies
+# of the sources are made first, and the flows and the four configurations' sign-off runs then go
+# side by side, each in its own folder, to keep CI within 15 minutes.
+CI_PARTS := ci-flow ci-fast ci-function ci-eco ci-fast-function ci-metal
+CI_JOBS ?= 6
 
-ci: ci-flow ci-function ci-fast
+.PHONY: ci $(CI_PARTS)
+
+ci:
+	$(MAKE) eco-source fast-source metal-source
+	$(MAKE) -j $(CI_JOBS) -O line $(CI_PARTS)
 
 ci-flow: place check-floorplan
 	$(MAKE) equivalence
@@ -449,14 +576,22 @@ ci-flow: place check-floorplan
 	$(MAKE) scan-sim CHECK_NETLIST=$(FLOW)/place.v
 	$(MAKE) measure CHECK_DEF=$(FLOW)/place.def
 
-ci-function: eco-source
+ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+ci-eco:
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_ci_eco
 
 # The 900 ps grade: its lock, description and testbench at 900 ps, and its flow through placement with
-# the equivalence proof and the early sign-off, which checks its constraints.
-ci-fast: fast-source
+# the spare cells, the equivalence proof and the early sign-off, which checks its constraints.
+ci-fast-function:
 	signoff run signoff/pricing_engine_fast.toml --only lock,design,bench --out build/signoff_ci_fast
+
+ci-fast:
 	$(MAKE) fast-place
 	$(MAKE) fast-equivalence
 	$(MAKE) fast-early
+
+# The metal ECO of the 900 ps grade: its lock, description and testbench on the metal copy
+ci-metal:
+	signoff run signoff/pricing_engine_fast_metal.toml --only lock,design,bench --out build/signoff_ci_metal

@@ -129,3 +129,25 @@ eco-checks:
 
 $(ECO_CHECK_TARGETS):
 	$(MAKE) $(@:eco-%=%) $(ECO_CHECK_SETTINGS)
+
+# Release 1.3 metal ECO of the 900 ps grade
+# The same checks on the metal ECO's final netlist and DEF, the parasitics of its sign-off and its
+# views, with the grade's constraints. The views' netlist is proved against the metal copy of the RTL.
+METAL_CHECKS ?= build/checks/fast_metal
+METAL_CHECK_SETTINGS = CHECK_NETLIST=$(METAL_FINAL)/$(TOP).v CHECK_DEF=$(METAL_FINAL)/$(TOP).def \
+  MEASURE_SPEF_SS=$(METAL_SIGNOFF_OUT)/parasitics/SS.spef MEASURE_SPEF_FF=$(METAL_SIGNOFF_OUT)/parasitics/FF.spef \
+  MEASURE_SDC=constraints/func_fast.sdc $(METAL_SDC) \
+  XPROP_NETLIST_OUT=$(METAL_CHECKS)/xprop_netlist SCAN_OUT=$(METAL_CHECKS)/scan MEASURE_LOG=$(METAL_CHECKS)/measure.log \
+  CHECKED_VIEWS=$(METAL_VIEWS) CHECK_VIEWS=$(METAL_CHECKS)/views CHECK_VIEWS_DB=$(METAL_DB) \
+  CHECK_VIEWS_DEF=$(METAL_FINAL)/$(TOP).def CHECK_VIEWS_DESIGN=$(METAL_DESIGN_JSON) CHECK_VIEWS_STAGES=$(METAL_STAGES)
+METAL_CHECK_TARGETS := $(addprefix metal-,xprop-netlist scan-sim measure check-views check-views-liberty check-views-lef \
+  check-views-netlist check-views-sdc)
+
+.PHONY: metal-checks $(METAL_CHECK_TARGETS)
+
+metal-checks:
+	$(MAKE) xprop-netlist scan-sim measure $(METAL_CHECK_SETTINGS)
+	$(MAKE) -k check-views $(METAL_CHECK_SETTINGS)
+
+$(METAL_CHECK_TARGETS):
+	$(MAKE) $(@:metal-%=%) $(METAL_CHECK_SETTINGS)

@@ -9,13 +9,15 @@ def = "build/fast_metal/flow/final/pricing_engine.def"
 gds = "build/fast_metal/flow/final/pricing_engine.gds"
 
 # 900 ps grade layout
-# The ECO changes metal alone, so every cell of the grade stays where it is, with its pins, their order
-# and the outline. The netlist and logic change with the function.
+# The ECO changes metal alone, so every cell of the grade, fill and decap included, stays where it is,
+# with its pins, their order and the outline. The netlist and logic change with the function. The
+# spare XOR2 and the nets that it joins are routed on M2 and M3 and reach the cell pins by V1, so
+# five masks change (M1 for the new pin vias, V1, M2, V2 and M3) and every layer from V3 up is held.
 [frozen]
 start = "build/fast/flow/final/pricing_engine.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-# first list of the layers left as they were, to be set from the routed ECO
-layers = ["M5", "M6", "M7", "M8", "M9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "metal-only ECO on the 900 ps grade's base, whose base layers go to the chip before the change"
 
 # ECO targets
 [[goal]]
