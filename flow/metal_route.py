@@ -220,6 +220,16 @@ def splice(args):
     for name, net in statements(lines, sections["NETS"]):
         out += routed[name] if name in changed else net
     out += lines[sections["NETS"][1]:]
+
+    # put the supply pins last
+    # The DEF lists them first, and the database that reads it would then order its pins unlike the base
+    # database, whose supply pins came last from the power grid. The abstract lists pins in that order.
+    first = next(index for index, line in enumerate(out) if line.startswith("PINS "))
+    last = out.index("END PINS", first)
+    pins = statements(out, (first, last))
+    supply = [pin for _, pin in pins if re.search(r"\+ USE (POWER|GROUND)\b", " ".join(pin))]
+    signal = [pin for _, pin in pins if not re.search(r"\+ USE (POWER|GROUND)\b", " ".join(pin))]
+    out[first + 1:last] = [line for pin in signal + supply for line in pin]
     with open(args.out, "w") as file:
         file.write("\n".join(out))
     print(f"metal_route: {len(changed)} routed nets spliced into {args.out}")
