@@ -541,10 +541,11 @@ metal-commit-views: metal-views
 	@mkdir -p views/fast_metal
 	cp $(METAL_VIEWS)/$(TOP)_ss.lib $(METAL_VIEWS)/$(TOP)_ff.lib views/fast_metal/
 
-# picture of the changed cells and wires over the base, 800 pixels wide
+# picture of the die with the spare clusters, and of a window on the spare and the rerouted wires
 metal-picture: $(METAL_DB)
-	$(PYTHON) flow/eco_picture.py --release $(METAL_BASE)/final/$(TOP).def --eco $(METAL_FINAL)/$(TOP).def \
-	  --lef $(MACRO_LEFS) --out runs/metal_layout.png
+	$(PYTHON) flow/metal_picture.py --eco $(METAL_FINAL)/$(TOP).def --edits $(METAL_FLOW)/edits.json \
+	  --nets $(METAL_FLOW)/changed_nets.txt --window 24 --out runs/metal_layout.png \
+	  --lef $(addprefix $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) $(MACRO_LEFS)
 
 metal-signoff-command: metal-source metal-gds metal-views
 	$(call run_stage,metal_signoff,signoff run signoff/pricing_engine_fast_metal.toml --out $(METAL_SIGNOFF_OUT) $(SIGNOFF_ARGS))
