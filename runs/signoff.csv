@@ -30,18 +30,18 @@ pricing_engine_eco,synth_cells,63087
 pricing_engine_eco,timed_endpoints,53182
 pricing_engine_eco,wire_length_um,477070
 pricing_engine_fast,bench_cycles_per_quote,11.419
-pricing_engine_fast,cell_area_um2,11777.6
+pricing_engine_fast,cell_area_um2,11880.8
 pricing_engine_fast,core_area_um2,32711.9
 pricing_engine_fast,die_area_um2,33509.3
 pricing_engine_fast,die_aspect,1.4
 pricing_engine_fast,excepted_endpoints,1440
 pricing_engine_fast,exceptions,8
-pricing_engine_fast,hold_slack_ns,0.009356
+pricing_engine_fast,hold_slack_ns,0.004466
 pricing_engine_fast,max_delays_ns,0.9
 pricing_engine_fast,period_ns,0.9
-pricing_engine_fast,power_mw,48.2895
+pricing_engine_fast,power_mw,48.6817
 pricing_engine_fast,quote_interval_ns,10.2771
-pricing_engine_fast,setup_slack_ns,0.015029
+pricing_engine_fast,setup_slack_ns,0.015859
 pricing_engine_fast,synth_cells,59392
-pricing_engine_fast,timed_endpoints,53182
-pricing_engine_fast,wire_length_um,473608
+pricing_engine_fast,timed_endpoints,53598
+pricing_engine_fast,wire_length_um,482664
