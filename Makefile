@@ -178,8 +178,9 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 .PHONY: signoff-command signoff-checks eco-signoff-command eco-signoff-checks
 
 # Release 1.0 is built and signed off first, then the ECO on its database, under its own configuration.
-# The 900 ps grade follows, from its own synthesis.
-signoff: signoff-command signoff-checks eco-signoff-command eco-signoff-checks fast-signoff-command fast-signoff-checks
+# The 900 ps grade follows, from its own synthesis, and then its metal ECO on its final database.
+signoff: signoff-command signoff-checks eco-signoff-command eco-signoff-checks fast-signoff-command fast-signoff-checks \
+  metal-signoff-command metal-signoff-checks
 
 signoff-command: $(FLOW)/final/$(TOP).gds views
 	$(call run_stage,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
@@ -251,6 +252,17 @@ paths:
 	  FLOW_THREADS=$(PNR_THREADS) \
 	  $(PLACE_AND_ROUTE) scripts/path_classes.tcl > $(FLOW)/paths_$(PATHS_STAGE).log 2>&1
 	@grep "^Paths:" $(FLOW)/paths_$(PATHS_STAGE).log | grep -v "worst path of"
+
+# setup at SS and hold at FF into given pins of a routed database, such as a register that an ECO
+# rewired: make endpoint-timing ENDPOINT_DB=... ENDPOINT_PINS=...
+ENDPOINT_DB ?= $(FLOW)/leakage.odb
+ENDPOINT_PINS ?=
+ENDPOINT_LOG ?= $(basename $(ENDPOINT_DB))_endpoints.log
+.PHONY: endpoint-timing
+endpoint-timing:
+	ENDPOINT_DB=$(ENDPOINT_DB) ENDPOINT_PINS='$(ENDPOINT_PINS)' FLOW_THREADS=$(PNR_THREADS) \
+	  $(PLACE_AND_ROUTE) scripts/endpoint_timing.tcl > $(ENDPOINT_LOG) 2>&1
+	@grep "^Endpoint: .* slack" $(ENDPOINT_LOG)
 
 # the same on the ECO's layout, and on the 900 ps grade's by make fast-ir-half-feed
 .PHONY: eco-ir-half-feed
@@ -493,6 +505,10 @@ MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef f
 metal-eco: $(METAL_DB)
 metal-gds: $(METAL_FINAL)/$(TOP).gds
 metal-views: $(METAL_VIEWS)/$(TOP)_ff.lib
+
+# The base comes from the grade's own make, which make signoff runs first.
+$(FAST)/flow/leakage.odb:
+	$(MAKE) fast-leakage
 
 $(METAL_FLOW)/metal.sum: FORCE | $(METAL_BASE)/leakage.odb $(METAL)/synth/$(TOP).v
 	$(call input_sum,$(METAL_BASE)/leakage.odb $(METAL_BASE)/final/$(TOP).v $(METAL_BASE)/final/$(TOP).def \

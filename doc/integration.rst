@@ -232,6 +232,10 @@ sign-off checked. Scan hold is unchanged: the FF view gives the same hold of
 900 ps grade
 ------------
 
+The figures of this section are those of release 1.2's layout of the grade.
+From release 1.3 the grade is a base with spare cells and decap, whose figures
+the section Release 1.3 gives.
+
 The 900 ps grade runs release 1.1's function from a 900 ps ``clk``. It is a
 layout of its own on the same outline: its LEF equals release 1.0's byte for
 byte, so the pins, their order, the obstructions and the supply straps are
@@ -301,3 +305,88 @@ against ``ring_clk`` and the other scan inputs at most 131.4 ps
 slew. With the 8 ps hold uncertainty, your scan routing must hold every
 ``scan_in`` of a 900 ps engine for at least 154 ps at FF after the rising edge
 at its clock pin, against 145 ps at the 970 ps grade.
+
+Release 1.3
+-----------
+
+Release 1.3 gives the 900 ps grade spare cells and decap, and changes its
+status counter 2 by metal alone. The 970 ps grade is unchanged.
+
+Counter 2 differs between the grades:
+
+=================  ==================================  ==================================
+grade              counter 2 counts quotes sent with   quotes sent as ``PRICED``
+=================  ==================================  ==================================
+970 ps             any status but ``PRICED``           counter 1 less counter 2
+900 ps, base       any status but ``PRICED``           counter 1 less counter 2
+900 ps, metal ECO  ``PRICE_RANGE`` or ``YIELD_RANGE``  counter 1 less counters 2 and 9
+=================  ==================================  ==================================
+
+Counters 1, 2 and 9 count a quote in the same cycle in every grade, and the
+indices, widths and reset of every counter are unchanged. The chip is built
+with the metal ECO of the 900 ps grade, so software that reads a 900 ps engine
+takes the last row.
+
+- Integrate a 900 ps engine from ``views/fast_metal/``, which holds the metal
+  ECO's SS and FF Liberty, with release 1.0's LEF (``views/pricing_engine.lef``).
+  ``views/fast/`` holds the base's Liberty. Both layouts' LEFs equal release
+  1.0's byte for byte, so the pins, obstructions and supply straps are where
+  they were, and the spare cells and decap are inside the outline.
+- Between the base and the metal ECO only the hold of ``quote_ready`` moves,
+  from 110.4 to 106.6 ps at SS and from 93.3 to 92.0 ps at FF, because it
+  feeds the rewired count.
+
+The base's port timing (``scripts/view_ports.py``, 40 ps slew and 46.08 fF),
+against release 1.2's layout of the grade, is:
+
+=====================  ===================  ===================  ===================  ===================
+interface              release 1.2, SS      release 1.3, SS      release 1.2, FF      release 1.3, FF
+=====================  ===================  ===================  ===================  ===================
+request in             setup -67.7, hold    setup -10.0, hold    setup -67.9, hold    setup -40.5, hold
+                       189.8                138.9                128.2                105.8
+``req_ready`` out      624.9                592.6                324.6                311.1
+ticks in               setup -68.0, hold    setup -16.8, hold    setup -65.9, hold    setup -40.2, hold
+                       184.9                155.4                129.5                111.7
+``quote_ready`` in     setup 69.8, hold     setup 115.6, hold    setup 15.4, hold     setup 24.5, hold
+                       178.8                110.4                119.7                93.3
+quote out              718.6                674.9                362.8                345.4
+ring in                setup -111.5, hold   setup -89.2, hold    setup -77.1, hold    setup -61.7, hold
+                       245.0                204.1                146.4                127.3
+ring out               713.7                682.8                367.8                346.9
+=====================  ===================  ===================  ===================  ===================
+
+The base's clock tree is shorter than release 1.2's, by about 28 ps at SS and 14 ps at FF,
+which moves the hold and the clock to output of the ports by about as much:
+
+============  ======  ==================  ========  ==================================
+clock         corner  latency             skew      port registers, mean arrival
+============  ======  ==================  ========  ==================================
+``clk``       SS      182.6 to 290.5 ps   107.9 ps  265.9 ps, all within 9.5 ps
+``clk``       FF      116.1 to 175.5 ps   59.5 ps   160.0 ps, all within 9.0 ps
+``ring_clk``  SS      267.0 to 286.0 ps   19.0 ps   277.8 ps, all within 1.5 ps
+``ring_clk``  FF      155.8 to 166.5 ps   10.7 ps   162.2 ps, all within 1.9 ps
+============  ======  ==================  ========  ==================================
+
+The latencies come from ``make fast-signoff-checks`` and the means from the
+sign-off's clock check on the base. The base draws 48.7 mW at the workload
+at TT, and the drop with the feed of the Power section is 1.29% on VDD and
+1.38% on VSS. The FF view's scan hold is 3 to 4 ps shorter than release 1.2's
+at the same conditions, so the 154 ps that your scan routing must hold each
+``scan_in`` stands.
+
+Spare cells
+~~~~~~~~~~~
+
+The base holds 104 clusters of spare cells for the chip's own metal changes,
+one for each tile of 21.6 um with logic and two where the logic is dense. Each
+cluster holds two ``NAND2x1``, two ``NOR2x1``, two ``INVx2``, one each of
+``XOR2x1``, ``XNOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``,
+``AO22x1`` (a mux with an inverter) and ``BUFx4``, two ``SDFHx1`` scan flops,
+and a ``TIELOx1``, all RVT. Instances are named ``spare_NNN_KIND_I`` and the
+cluster's tie net ``spare_NNN_low``. Every gate input is on the tie net. The
+spare flops are clocked by ``clk`` from the tree, shift on the scan chains,
+and load 0 in capture. Every cell of the block lies within 27.8 um of a
+cluster. The metal ECO of release 1.3 took one XOR2, ``spare_083_xor2_0``,
+and leaves 1,663 spare cells, all of its kinds still in every cluster but
+cluster 83, which keeps no free XOR2.
+

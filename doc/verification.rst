@@ -129,6 +129,32 @@ full sign-off measured 11.419 cycles a quote (10.277 ns), 99.1% of lines and
 97.3% of branches, and caught 27 of 30 mutants and 19 of 20 in control logic.
 The survivors are the four above.
 
+Release 1.3 metal ECO
+---------------------
+
+Release 1.3 changes counter 2 of the 900 ps grade, and its metal ECO has a
+configuration of its own (``signoff/pricing_engine_fast_metal.toml``) at the
+grade's bars. Its testbench changes are in ``eco/metal/bench.patch``, which
+``make metal-source`` applies after the release 1.1 patches. The bench counts
+a quote as an event of counter 2 only when its status is ``PRICE_RANGE`` or
+``YIELD_RANGE``, and keeps the terms-error quotes for counter 9 alone. It
+adds:
+
+- in the periodic counter check, reads of counters 1, 2, 9 and 1 again, where
+  counter 1 must not be below counters 2 and 9 together, in each read and over
+  the window since the last one
+- in the reset test, counters 2 and 9 read as zero after a main reset in
+  mid-traffic, and once the traffic has drained each equal to the quotes of
+  its kind that the bench saw since the reset, with counter 2 above zero
+- in the ring test, counter 2 read after the traffic drains, equal to the
+  range-error quotes that the bench saw and above zero
+
+Every run that sends mixed traffic saw 11 to 117 range-error quotes. Three
+bench faults are planted in the metal copy (``signoff/fast_metal_faults.toml``):
+counter 2 left on every quote that is not ``PRICED``, as in release 1.1, failed
+9 of the 11 runs, and counter 9 tied to zero failed 9 of 11, as did the quote
+hold fault of the ECO. The own checks' faults run on the metal ECO's netlist.
+
 Unit tests
 ----------
 

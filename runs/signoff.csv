@@ -45,3 +45,19 @@ pricing_engine_fast,setup_slack_ns,0.015859
 pricing_engine_fast,synth_cells,59392
 pricing_engine_fast,timed_endpoints,53598
 pricing_engine_fast,wire_length_um,482664
+pricing_engine_fast_metal,bench_cycles_per_quote,11.419
+pricing_engine_fast_metal,cell_area_um2,11880.8
+pricing_engine_fast_metal,core_area_um2,32711.9
+pricing_engine_fast_metal,die_area_um2,33509.3
+pricing_engine_fast_metal,die_aspect,1.4
+pricing_engine_fast_metal,excepted_endpoints,1440
+pricing_engine_fast_metal,exceptions,8
+pricing_engine_fast_metal,hold_slack_ns,0.00472
+pricing_engine_fast_metal,max_delays_ns,0.9
+pricing_engine_fast_metal,period_ns,0.9
+pricing_engine_fast_metal,power_mw,48.6351
+pricing_engine_fast_metal,quote_interval_ns,10.2771
+pricing_engine_fast_metal,setup_slack_ns,0.015859
+pricing_engine_fast_metal,synth_cells,59702
+pricing_engine_fast_metal,timed_endpoints,53598
+pricing_engine_fast_metal,wire_length_um,482694

@@ -134,7 +134,9 @@ $(ECO_CHECK_TARGETS):
 # The same checks on the metal ECO's final netlist and DEF, the parasitics of its sign-off and its
 # views, with the grade's constraints. The views' netlist is proved against the metal copy of the RTL.
 METAL_CHECKS ?= build/checks/fast_metal
-METAL_CHECK_SETTINGS = CHECK_NETLIST=$(METAL_FINAL)/$(TOP).v CHECK_DEF=$(METAL_FINAL)/$(TOP).def \
+METAL_CHECK_NETLIST ?= $(METAL_FINAL)/$(TOP).v
+METAL_CHECK_DEF ?= $(METAL_FINAL)/$(TOP).def
+METAL_CHECK_SETTINGS = CHECK_NETLIST=$(METAL_CHECK_NETLIST) CHECK_DEF=$(METAL_CHECK_DEF) \
   MEASURE_SPEF_SS=$(METAL_SIGNOFF_OUT)/parasitics/SS.spef MEASURE_SPEF_FF=$(METAL_SIGNOFF_OUT)/parasitics/FF.spef \
   MEASURE_SDC=constraints/func_fast.sdc $(METAL_SDC) \
   XPROP_NETLIST_OUT=$(METAL_CHECKS)/xprop_netlist SCAN_OUT=$(METAL_CHECKS)/scan MEASURE_LOG=$(METAL_CHECKS)/measure.log \

@@ -57,6 +57,6 @@ needs = ["build/fast_metal/flow/final/pricing_engine.v"]
 [[fault]]
 name = "metal_measure_all_slvt"
 build = "python3 tests/faults/damage_def.py build/fast/flow/place.def all-slvt"
-command = "make metal-measure CHECK_DEF=build/fast/flow/place.def"
+command = "make metal-measure METAL_CHECK_DEF=build/fast/flow/place.def"
 says = "FAIL: SLVT share at most"
 needs = ["build/fast/flow/place.def"]
