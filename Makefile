@@ -584,7 +584,7 @@ CI_JOBS ?= 6
 
 ci:
 	$(MAKE) eco-source fast-source metal-source
-	$(MAKE) -j $(CI_JOBS) -O line $(CI_PARTS)
+	$(MAKE) -j $(CI_JOBS) --output-sync=line $(CI_PARTS)
 
 ci-flow: place check-floorplan
 	$(MAKE) equivalence
