@@ -506,9 +506,12 @@ metal-eco: $(METAL_DB)
 metal-gds: $(METAL_FINAL)/$(TOP).gds
 metal-views: $(METAL_VIEWS)/$(TOP)_ff.lib
 
-# The base comes from the grade's own make, which make signoff runs first.
+# The base comes from the grade's own make, which make signoff runs first. Inside that make the
+# base's database is the flow's own target.
+ifneq ($(FLOW),$(FAST)/flow)
 $(FAST)/flow/leakage.odb:
 	$(MAKE) fast-leakage
+endif
 
 $(METAL_FLOW)/metal.sum: FORCE | $(METAL_BASE)/leakage.odb $(METAL)/synth/$(TOP).v
 	$(call input_sum,$(METAL_BASE)/leakage.odb $(METAL_BASE)/final/$(TOP).v $(METAL_BASE)/final/$(TOP).def \

@@ -14,7 +14,10 @@ whose routed layout passed the full sign-off in its fourth run. The outline is f
 
 The 900 ps grade is a new implementation of release 1.1's function at a
 900 ps main clock on release 1.0's die and pins, in the record 900 ps grade.
-Its rows start with "900 ps".
+Its rows start with "900 ps". From release 1.3 the grade is a base with spare
+cells and decap (record Spare cells and decap), and status counter 2 changes by
+a metal ECO on it (record Metal ECO of counter 2). The metal ECO stage is not
+timed, and its sign-off row gives its timing.
 
 Release 1.1 adds status counter 9 as an ECO on the release 1.0 database, in
 the record Release 1.1 ECO. Its rows give the ECO stage's own extraction, and
@@ -81,6 +84,19 @@ ps grade)
 only failed)
 release 1.2, PASS for all three       sign-off      +15.0      0         +9.4        0         0           11,778
 (Releases), 900 ps grade's row
+900 ps base, spares in tiles of 100   place         -79.8      -3,508    +9.2 ideal  not run   not run     10,689
+cells (Spare cells and decap)
+900 ps base, spares in tiles of 25    place         -79.2      -3,493    +9.2 ideal  not run   not run     10,701
+cells, before decap
+900 ps base, decap in a quarter of    route         +13.2      0         +4.8        0         0 router    12,015
+the free sites
+900 ps base, leakage recovery         leakage       +14.8      0         +3.2        not run   not run     not read
+900 ps base, full sign-off with       sign-off      +15.9      0         +4.5        0         0           11,881
+record, PASS
+metal ECO of counter 2, four nets     metal ECO     not read   not read  not read    0         0 router    not read
+(Metal ECO of counter 2)
+metal ECO, full sign-off with         sign-off      +15.9      0         +4.7        0         0           11,881
+record, PASS
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

@@ -14,30 +14,42 @@ and 900 ps.
 
 ## Status
 
-**Release 1.2** is commit `548ac4f`. It adds the 900 ps grade: a new
-implementation of release 1.1's function at a 900 ps main clock (1.111 GHz),
-from synthesis to GDS, on release 1.0's die and pins (run record
-[900 ps grade](runs/fast_grade.rst)). Its release run, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of that commit with an empty
-`build/`, built and signed off all three configurations in 103 minutes on
-8 threads, and gave **SIGNOFF PASS** for each (run record
-[Releases](runs/release.rst)):
+**Release 1.3** is being prepared. It makes the 900 ps grade a base with
+spare cells and decap, and changes the grade's status counter 2 by a
+metal-only ECO on that base ([Spare cells and decap](runs/spare_base.rst),
+[Metal ECO of counter 2](runs/metal_eco.rst)). Counter 2 of the 900 ps grade
+now counts only the quotes sent with status `PRICE_RANGE` or `YIELD_RANGE`;
+the 970 ps grade keeps release 1.1's counter. The base and the metal ECO have
+each passed a full sign-off, `signoff run --record` on the layouts that
+commit `f6d1144` builds; the release run of all four configurations from a
+clean checkout has not been made yet:
 
 | configuration | verdict | judged beside the checks of every layout |
 |---|---|---|
-| release 1.0, `signoff/pricing_engine.toml` | SIGNOFF PASS, 31 passed | `goals`, `rebuilt`, `faults` 11 of 11, `record` |
-| release 1.1 ECO, `signoff/pricing_engine_eco.toml` | SIGNOFF PASS, 32 passed | `frozen`, `goals`, `rebuilt`, `faults` 11 of 11, `record` |
-| 900 ps grade, `signoff/pricing_engine_fast.toml` | SIGNOFF PASS, 32 passed | `frozen` (release 1.0's pins, pin order and outline), `goals`, `rebuilt`, `faults` 12 of 12, `record` |
+| release 1.0, `signoff/pricing_engine.toml` | SIGNOFF PASS in release 1.2's release run, flow unchanged for it | `goals`, `rebuilt`, `faults` 11 of 11, `record` |
+| release 1.1 ECO, `signoff/pricing_engine_eco.toml` | SIGNOFF PASS in release 1.2's release run | `frozen`, `goals`, `rebuilt`, `faults` 11 of 11, `record` |
+| 900 ps base, `signoff/pricing_engine_fast.toml` | SIGNOFF PASS, 31 passed, record written | `frozen` (release 1.0's pins, pin order and outline), `goals`, `rebuilt`, `faults` 11 of 11 |
+| 900 ps metal ECO, `signoff/pricing_engine_fast_metal.toml` | SIGNOFF PASS, 31 passed, record written | `frozen` (base layers, pins, pin order, outline and the layers V3 to M9 of the base), `goals`, `rebuilt`, `faults` 8 of 8 |
 
 `antenna` and `levels` are not applicable to any of them, and `frozen` not to
-release 1.0. The project's own checks passed on all three layouts: reset X
+release 1.0. The project's own checks passed on both 900 ps layouts: reset X
 check 30, scan shift 99, layout measurements 6, and the views check (SS and FF
-timing 289 each, LEF 14, constraints 15, netlist proved equal). Release 1.0
-and the ECO came out byte for byte as before, and the 900 ps grade as its
-committed views. The 900 ps grade's LEF equals release 1.0's, so it drops
-into the same place on the chip. You integrate it from `views/fast/` with the
-integration notes' section 900 ps grade. The commits after `548ac4f` change
-only documents and records.
+timing 289 each, LEF 14, constraints 15, netlist proved equal). The LEFs of
+both 900 ps layouts equal release 1.0's. You integrate a 900 ps engine from
+`views/fast_metal/` with the integration notes' section Release 1.3, which also
+lists the spare cells for the chip's own changes.
+
+The base carries 104 clusters of 16 spare cells and a tie cell (1,664 spare
+cells, 2.27% of the placed cells, every cell within 27.8 um of a cluster) and
+12,222 decap cells (2,992 um2, about 56 pF), as the specification's floorplan
+section plans them. The metal ECO took one spare `XOR2x1` and rerouted four
+nets; it added, removed, moved and resized no cell, changed five masks (M1,
+V1, M2, V2 and M3) and held every layer from V3 to M9.
+
+Release 1.2 is commit `548ac4f`, which still builds release 1.2's layout of
+the 900 ps grade, without spares or decap, and signs it off with SIGNOFF PASS
+(its release run took 103 minutes). Release 1.1 is commit `9480ae0` and
+release 1.0 commit `a8480ca`.
 
 The 970 ps grade keeps its status below.
 
@@ -80,8 +92,9 @@ What is open or estimated:
   release 1.0 and on the ECO, and 1.85% on the 900 ps grade
   ([IR drop: feed margin](runs/ir_feed_margin.rst)), close to the 2% limit.
 - Hold at FF is +2.8 ps on `scan_in[6]` at 970 ps, so the chip's scan routing
-  must give the hold that the integration notes state. At 900 ps the worst
-  hold is +9.4 ps at FF, on a scan path inside the engine.
+  must give the hold that the integration notes state. On the 900 ps base and
+  its metal ECO the worst hold is +4.5 and +4.7 ps at FF in the shift mode,
+  from `scan_in[0]` into the ring domain's first chain flop.
 - Four mutants survive, each argued in the [verification notes](doc/verification.rst)
   to be invisible at the ports.
 - Four of the ECO's new flops sit 58 to 76 um from their scan chain neighbours,
@@ -92,12 +105,22 @@ What is open or estimated:
   on `quote_ready` and 21.0 ps of clock to `ring_out_data[13]` at SS; the
   integration notes list them.
 - The sign-off's comparison with the RTL (`rtl`) proves the next state of all
-  but 288 (release 1.0), 291 (ECO) and 293 (900 ps grade) registers, carry-save
+  but 288 (release 1.0), 291 (ECO), 288 (900 ps base) and 287 (metal ECO)
+  registers, carry-save
   and adder registers such as `lanes[1].u_lane.high2`, and compares those by 64
   random runs of 20,000 cycles. The equivalence proof of each netlist (`equiv`
   and `make equivalence`) covers the whole design.
 - The 900 ps grade's scan inputs need 154 ps of hold at FF from the chip's
   scan routing, against 145 ps at 970 ps.
+- The metal ECO's netlist script finds a rewiring through one two-input spare
+  gate by 1,024 random patterns; only the sign-off's `equiv` proves it. A
+  change that needs two gates or a spare flop would stop the script, and the
+  plan's other spare kinds have not been used by a change yet.
+- The decap is sized by room and placed by a switching estimate of cell
+  counts. No check measures dynamic supply noise, and the static drop leaves
+  the decap out.
+- The metal ECO stage itself is not timed; its sign-off and
+  `make endpoint-timing` are.
 
 Targets of the release 1.1 layout:
 
@@ -127,35 +150,40 @@ Targets of the release 1.1 layout:
 | hand-off views | equal to flat timing within 1.5 ps or 0.5% | largest 2.5 ps of 3.1 allowed (`scan_out[8]` at SS), LEF, netlist and constraints PASS | `make eco-checks` |
 | planted faults | each own check fails on its fault | 11 of 11 for the ECO, 11 of 11 for release 1.0 | release run |
 
-Targets of the 900 ps grade, from the release run of release 1.2:
+Targets of the 900 ps grade from release 1.3, base and metal ECO, from their
+full sign-offs and own checks:
 
-| target | limit | measured | run |
-|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV | 900 ps, setup slack >= 0 | +15.0 ps (`func`), +821 ps (`shift`) | release run |
-| hold, SS, TT and FF | slack >= 0 | +9.4 ps (FF), +18.3 ps (TT), +28.9 ps (SS), both modes | release run |
-| port budgets | shares of 900 ps: req 585/585 ps, tick 408.6 ps, quote 399.6/445.5 ps, others 450 ps; ring 4 ns | `sdc` and `slack` PASS | release run |
-| port registers from the mean clock arrival | within 30 ps | 7.4 ps | release run |
-| clock latency and skew | | `clk` 228.0 to 313.4 ps at SS, 143.3 to 187.5 ps at FF | `make fast-signoff-checks`, release run |
-| static IR drop, scaled macro power | 2% per rail | 1.38% (VSS), 1.28% (VDD) | release run |
-| routing layers, DRC, LVS | as release 1.0 | PASS, 0 router violations | release run |
-| drop-in: pins, pin order, outline | release 1.0's | unchanged (`frozen`), LEF equal to release 1.0's | release run |
-| cells | about 50,000 placed | 59,392 synthesized, 77,288 placed | release run |
-| scan | 16 chains balanced within one flop | 16 chains of 803 to 804 flops | `make fast-signoff-checks`, release run |
-| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 4.2%, LVT 13.6%, RVT 82.3% | `make fast-signoff-checks`, release run |
-| throughput | <= 12 cycles and <= 10.8 ns a quote | 11.419 cycles, 10.277 ns | release run |
-| coverage | 90% of lines and branches | 99.1% lines, 97.3% branches | release run |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 95% | release run |
-| power at the workload | | 48.3 mW (37.5 mW in the macros), leakage 0.95 mW at TT | release run |
-| hand-off views | equal to flat timing within 1.5 ps or 0.5% | timing, LEF, netlist and constraints PASS | `make fast-signoff-checks`, release run |
-| planted faults | each own check fails on its fault | 12 of 12 | release run |
+| target | limit | base | metal ECO | run |
+|---|---|---|---|---|
+| main clock, SS 0.63 V 100 C, 5% OCV | 900 ps, setup slack >= 0 | +15.9 ps (`func`), +822 ps (`shift`) | +15.9 ps, +822 ps | full sign-off |
+| hold, SS, TT and FF | slack >= 0 | +4.5 ps (FF), +12.5 ps (TT), +28.5 ps (SS), both modes | +4.7, +12.5, +28.5 ps | full sign-off |
+| port budgets | shares of 900 ps: req 585/585 ps, tick 408.6 ps, quote 399.6/445.5 ps, others 450 ps; ring 4 ns | `sdc` and `slack` PASS | PASS | full sign-off |
+| port registers from the mean clock arrival | within 30 ps | 9.7 ps | 9.7 ps | full sign-off |
+| clock latency and skew | | `clk` 182.6 to 290.5 ps at SS, 116.1 to 175.5 ps at FF | the same | own checks, release run |
+| static IR drop, scaled macro power | 2% per rail | 1.38% (VSS), 1.29% (VDD) | 1.38%, 1.29% | full sign-off |
+| routing layers, DRC, LVS | as release 1.0 | PASS, 0 router violations | PASS | full sign-off |
+| drop-in: pins, pin order, outline | release 1.0's | unchanged (`frozen`), LEF equal to release 1.0's | unchanged, LEF equal | full sign-off |
+| metal ECO: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | full sign-off (`frozen`) |
+| metal ECO: nets rerouted | recorded | | 4 | full sign-off (`frozen`) |
+| metal ECO: base layers and held layers V3 to M9 | unchanged | | 0 changes | full sign-off (`frozen`) |
+| cells | about 50,000 placed | 59,392 synthesized, 77,886 placed with 1,768 spare and tie cells, 12,222 decap | 59,702 synthesized from the metal copy, the base's cells | full sign-off |
+| spare cells | kinds and reach of the plan | 1,664 in 104 clusters, every cell within 27.8 um | 1,663 left | `scripts/spare_census.py` |
+| scan | 16 chains balanced within one flop | 16 chains of 816 to 817 flops, spare flops included | the same | own checks, release run |
+| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 5.9%, LVT 15.7%, RVT 78.4% | the same | own checks, release run |
+| throughput | <= 12 cycles and <= 10.8 ns a quote | 11.419 cycles, 10.277 ns | the same | full sign-off |
+| coverage | 90% of lines and branches | 99.1% lines, 97.3% branches | 99.1%, 97.5% | full sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 90%, 95% | full sign-off |
+| power at the workload | | 48.7 mW (37.5 mW in the macros), leakage 0.97 mW at TT | 48.6 mW | full sign-off |
+| hand-off views | equal to flat timing within 1.5 ps or 0.5% | timing, LEF, netlist and constraints PASS | PASS | own checks, release run |
+| planted faults | each own check fails on its fault | 11 of 11 (the release-only one not planted) | 8 of 8 | full sign-off |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: testbench, coverage and mutants on the RTL, the ECO's testbench on the patched copy, the flow through placement, equivalence, the early sign-off and the floorplan, reset and scan checks, and the 900 ps grade's testbench, flow through placement, equivalence and early sign-off |
+| `make ci` | the CI test command: testbench, coverage and mutants on the RTL, the ECO's testbench on the patched copy, the flow through placement, equivalence, the early sign-off and the floorplan, reset and scan checks, the 900 ps grade's testbench, flow through placement with its spare cells, equivalence and early sign-off, and the metal ECO's testbench, side by side |
 | `make synth floorplan place cts route leakage gds` | the flow stage by stage, each from the stage before it |
-| `make signoff` | every stage from a clean build to GDS and the views, the full sign-off and the own checks of release 1.0, then the same for the ECO and for the 900 ps grade; `SIGNOFF_ARGS=--release` for a release |
+| `make signoff` | every stage from a clean build to GDS and the views, the full sign-off and the own checks of release 1.0, then the same for the ECO, the 900 ps base and its metal ECO; `SIGNOFF_ARGS=--release` for a release |
 | `make views` | the hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
 | `make check-views` | the views against the final database: timing, LEF, netlist and constraints |
 | `make ir-half-feed` | the drop with every other bump of the chip's feed |
@@ -167,6 +195,11 @@ Targets of the 900 ps grade, from the release run of release 1.2:
 | `make fast-STAGE` | a stage of the 900 ps grade in `build/fast`, such as `fast-place`, `fast-gds` or `fast-views`, with the grade's settings |
 | `make fast-signoff-command fast-signoff-checks` | the 900 ps grade's full sign-off and own checks |
 | `make fast-ir-half-feed eco-ir-half-feed` | the drop with every other bump on the 900 ps grade's and the ECO's layouts |
+| `make metal-source metal-synth` | the metal copy of the sources for release 1.3's counter 2, and its synthesis with the grade's settings |
+| `make metal-eco metal-gds metal-views` | the metal-only ECO on the 900 ps base's final DEF, its GDS and its views |
+| `make metal-signoff-command metal-signoff-checks` | the metal ECO's full sign-off and own checks |
+| `make metal-picture` | the spare clusters and the rerouted wires, in `runs/metal_layout.png` |
+| `make endpoint-timing ENDPOINT_DB=... ENDPOINT_PINS=...` | setup at SS and hold at FF into given pins of a routed database |
 | `make paths PATHS_STAGE=place` | the worst setup paths by class of a stage's database (`fast-paths` for the grade) |
 | `tb/run.sh` | the testbench runs alone, with their times |
 
@@ -188,12 +221,12 @@ installs the rest. `build/` may be a link to a folder outside the checkout.
 | folder | contents |
 |---|---|
 | `rtl/` | the RTL of release 1.0, one module per file |
-| `eco/` | the release 1.1 patches of the RTL and the testbench |
+| `eco/` | the release 1.1 patches of the RTL and the testbench, and in `eco/metal/` release 1.3's for the 900 ps grade's metal ECO |
 | `model/` | the bit-exact reference model and the SRAM and clock-gate models |
 | `tb/`, `tests/` | the top-level testbench, unit tests, the reset X check, the scan simulation and the planted faults |
 | `constraints/` | SDC by mode, clock and interface, with the grade's period and budgets in `grade_970.sdc` and `grade_900.sdc`, and the 900 ps grade's modes in `*_fast.sdc` |
-| `flow/` | the floorplan, scan, grid, placement, clock tree, routing, leakage, stream, views and ECO stages |
+| `flow/` | the floorplan, scan, grid, placement, spare cell, clock tree, decap, routing, leakage, stream, views, ECO and metal ECO stages |
 | `tools/` | everything that names a tool or carries its options |
-| `signoff/` | the sign-off configurations of release 1.0, of the ECO and of the 900 ps grade, the locked limits, the planted faults and the open items |
-| `views/` | the committed abstract and SS and FF timing views of release 1.0 (`make views`), of release 1.1 in `views/eco/` (`make eco-views`) and of the 900 ps grade in `views/fast/` (`make fast-views`) |
+| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 900 ps grade and of its metal ECO, the locked limits, the planted faults and the open items |
+| `views/` | the committed abstract and SS and FF timing views of release 1.0 (`make views`), of release 1.1 in `views/eco/` (`make eco-views`), of the 900 ps base in `views/fast/` (`make fast-views`) and the metal ECO's Liberty in `views/fast_metal/` (`make metal-views`) |
 | `doc/`, `runs/` | the specification and the run records |
