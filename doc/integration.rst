@@ -370,7 +370,8 @@ clock         corner  latency             skew      port registers, mean arrival
 The latencies come from ``make fast-signoff-checks`` and the means from the
 sign-off's clock check on the base. The base draws 48.7 mW at the workload
 at TT, and the drop with the feed of the Power section is 1.29% on VDD and
-1.38% on VSS. The FF view's scan hold is 3 to 4 ps shorter than release 1.2's
+1.38% on VSS. With every other pad left out it is 1.76% and 1.78%, both at the
+benchmark macro (run record IR drop: feed margin). The FF view's scan hold is 3 to 4 ps shorter than release 1.2's
 at the same conditions, so the 154 ps that your scan routing must hold each
 ``scan_in`` stands.
 

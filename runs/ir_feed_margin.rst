@@ -114,10 +114,25 @@ release 1.0, 10 bumps a rail           1.64%, 11.5 mV      1.91%, 13.3 mV
 release 1.1 ECO, 10 bumps a rail       1.64%, 11.5 mV      1.91%, 13.3 mV
 900 ps grade, 20 bumps a rail          1.28%, 8.98 mV      1.38%, 9.64 mV
 900 ps grade, 10 bumps a rail          1.85%, 12.9 mV      1.82%, 12.7 mV
+900 ps base of release 1.3, 20 bumps   1.29%, 9.00 mV      1.38%, 9.67 mV
+900 ps base of release 1.3, 10 bumps   1.76%, 12.3 mV      1.78%, 12.5 mV
 =====================================  ==================  ==================
 
 The grade's clock buffers and cells stand elsewhere than release 1.0's, so its
 worst points are its own. Its VDD margin with half the feed is 0.15% (1.1 mV).
+
+Release 1.3's base of the 900 ps grade, with its spare cells and decap, ran
+the same check by ``make fast-ir-half-feed``. Its worst points with half the
+feed are at the benchmark macro on both rails, as with the full feed, and the
+drop fell to 1.76% on VDD and 1.78% on VSS::
+
+    PASS  ir           2 of 2 items passed, 661 s
+            pass drop/VDD: 1.7643 % (at most 2), 12.3 mV at u_bench.u_sram.u_macro (59.444, 11.88)
+            pass drop/VSS: 1.7787 % (at most 2), 12.5 mV at u_bench.u_sram.u_macro (59.444, 12.264)
+
+The static drop does not count decap, so the fall comes from the base's
+shorter clock tree and the cells that moved with it, not from the decap. The
+metal ECO changes four nets and was not run again.
 
 Not checked
 -----------

@@ -89,8 +89,9 @@ What is open or estimated:
   are black boxes in DRC and LVS.
 - The IR drop rests on the chip's feed that the integration notes require (20
   bumps a rail on the M9 straps). With every other bump it is 1.91% on
-  release 1.0 and on the ECO, and 1.85% on the 900 ps grade
-  ([IR drop: feed margin](runs/ir_feed_margin.rst)), close to the 2% limit.
+  release 1.0 and on the ECO, 1.85% on release 1.2's 900 ps grade and 1.78% on
+  release 1.3's base ([IR drop: feed margin](runs/ir_feed_margin.rst)), close
+  to the 2% limit.
 - Hold at FF is +2.8 ps on `scan_in[6]` at 970 ps, so the chip's scan routing
   must give the hold that the integration notes state. On the 900 ps base and
   its metal ECO the worst hold is +4.5 and +4.7 ps at FF in the shift mode,
