@@ -228,21 +228,21 @@ From release 1.3 the 900 ps grade carries spare cells, so that a late change
 can go in by metal alone. They stand in clusters, each of 16 spare cells and
 a ``TIELOx1`` that ties their inputs low:
 
-==========  ======================  =====================================
-kind        cell                    in a cluster
-==========  ======================  =====================================
-NAND2       ``NAND2x1``             2
-NOR2        ``NOR2x1``              2
-inverter    ``INVx2``               2
-XOR, XNOR   ``XOR2x1``, ``XNOR2x1`` 1 each
-AOI, OAI    ``AOI21x1``,            1 each
+==========  ========================  ====================================
+kind        cell                      in a cluster
+==========  ========================  ====================================
+NAND2       ``NAND2x1``               2
+NOR2        ``NOR2x1``                2
+inverter    ``INVx2``                 2
+XOR, XNOR   ``XOR2x1``, ``XNOR2x1``   1 each
+AOI, OAI    ``AOI21x1``,              1 each
             ``OAI21x1``,
             ``AOI22x1``,
             ``OAI22x1``
-2-to-1 mux  ``AO22x1``              1, with an inverter on the select
-buffer      ``BUFx4``               1
-scan flop   ``SDFHx1``              2
-==========  ======================  =====================================
+2-to-1 mux  ``AO22x1``                1, with an inverter on the select
+buffer      ``BUFx4``                 1
+scan flop   ``SDFHx1``                2
+==========  ========================  ====================================
 
 Every spare cell is RVT. The kit has no mux cell, so an ``AO22x1`` and one of
 the cluster's inverters make one. The mix follows what changes need. The

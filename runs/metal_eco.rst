@@ -39,14 +39,14 @@ condition counted and the new one must not::
 The spare is the free XOR2 nearest to the middle of the register and the two
 nets' drivers. The edits that the script wrote for the stage are:
 
-===================================  ==========  ==========================================
-pin                                  before      after
-===================================  ==========  ==========================================
-``count_quote_error`` flop, D        ``_036787_``  ``eco_u_quote_count_quote_error_d`` (new)
-``spare_083_xor2_0``, A              ``spare_083_low``  ``_036787_``, the old D net
-``spare_083_xor2_0``, B              ``spare_083_low``  ``_036780_``, the terms-error D net
-``spare_083_xor2_0``, Y              open        ``eco_u_quote_count_quote_error_d``
-===================================  ==========  ==========================================
+==============================  ===================  ==========================================
+pin                             before               after
+==============================  ===================  ==========================================
+``count_quote_error`` flop, D   ``_036787_``         ``eco_u_quote_count_quote_error_d`` (new)
+``spare_083_xor2_0``, A         ``spare_083_low``    ``_036787_``, the old D net
+``spare_083_xor2_0``, B         ``spare_083_low``    ``_036780_``, the terms-error D net
+``spare_083_xor2_0``, Y         open                 ``eco_u_quote_count_quote_error_d``
+==============================  ===================  ==========================================
 
 The random patterns only choose the rewiring. The sign-off's ``equiv`` proves
 the ECO netlist equal to the patched synthesis, and ``rtl`` compares it with

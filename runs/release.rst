@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``438e0a6``. It makes the 900 ps grade a base with spare
+cells and decap (run record Spare cells and decap) and changes the grade's
+status counter 2 by a metal-only ECO on it (run record Metal ECO of counter 2).
+Its release run built release 1.0, the ECO of release 1.1, the 900 ps base and
+its metal ECO from a clean clone of that commit with an empty ``build/``, and
+signed off all four with the own checks after each::
+
+    make signoff SIGNOFF_ARGS=--release
+
+It ran on 8 threads and exited with 0 after 7,864 s (131 minutes), beside a
+drop run with every other bump on the base, in the development build, for its
+first 10 minutes. Release 1.0 and the ECO were rebuilt byte for byte: their
+route and final DEFs and final netlists equal those of release 1.2's release
+run. The 900 ps base's final DEF equals the one of its full sign-off with
+``--record``, and the metal ECO's final DEF and its edits equal those of its
+full sign-off, so every figure of both equals the run records'.
+
+===========================  ======================  ======================  ======================  ======================
+figure                       release 1.0             release 1.1 (ECO)       900 ps base             900 ps metal ECO
+===========================  ======================  ======================  ======================  ======================
+verdict                      SIGNOFF PASS, 31        SIGNOFF PASS, 32        SIGNOFF PASS, 32        SIGNOFF PASS, 32
+                             passed                  passed                  passed                  passed
+not applicable               frozen, antenna,        antenna, levels         antenna, levels         antenna, levels
+                             levels
+setup, SS                    +18.8 ps                +18.8 ps                +15.9 ps                +15.9 ps
+hold, FF / TT / SS           +2.8 / +7.6 / +13.3     +2.8 / +7.7 / +14.1     +4.5 / +12.5 / +28.5    +4.7 / +12.5 / +28.5
+                             ps                      ps                      ps                      ps
+IR drop, VSS / VDD           1.46% / 1.20%           1.46% / 1.20%           1.38% / 1.29%           1.38% / 1.29%
+power at the workload        44.8 mW                 44.7 mW                 48.7 mW                 48.6 mW
+synthesized cells            62,119                  63,087                  59,392                  59,702
+planted faults               11 of 11                11 of 11                12 of 12                8 of 8
+frozen                       not applicable          pins, pin order,        pins, pin order,        base layers, pins,
+                                                     outline, placement      outline of release      pin order, outline,
+                                                                             1.0                     V3 to M9 of the base
+own checks                   reset 30, scan 99,      the same                the same                the same
+                             measure 6, views 289,
+                             289, 14, 15, netlist
+                             equal
+===========================  ======================  ======================  ======================  ======================
+
+The metal ECO's configuration judged ``frozen`` against the base's final DEF,
+with ``base_layers``, the pins, their order, the outline and the twelve layers
+from V3 to M9, ``goals`` on cells added, removed, moved and resized (all 0) and
+nets rerouted (4), ``rebuilt`` on its Liberty in ``views/fast_metal/`` and on
+its LEF against release 1.0's, the eight faults of
+``signoff/fast_metal_faults.toml``, and ``record`` against its rows of
+``runs/signoff.csv``.
+
+@CI@
+
 Release 1.2
 -----------
 

@@ -1,7 +1,10 @@
 Runs
 ====
 
-Release 1.2 is commit ``548ac4f``, whose release run built release 1.0, the
+Release 1.3 is commit ``438e0a6``, whose release run built release 1.0, the
+ECO of release 1.1, the 900 ps base with spare cells and decap and its metal
+ECO of counter 2 from a clean checkout and gave SIGNOFF PASS for all four
+(record Releases). Release 1.2 is commit ``548ac4f``, whose release run built release 1.0, the
 ECO of release 1.1 and the 900 ps grade from a clean checkout and gave SIGNOFF
 PASS for all three (record Releases). Release 1.1 is commit ``9480ae0``, whose release run rebuilt release 1.0 and
 the ECO of status counter 9 from a clean checkout and gave SIGNOFF PASS for
@@ -97,6 +100,9 @@ metal ECO of counter 2, four nets     metal ECO     not read   not read  not rea
 (Metal ECO of counter 2)
 metal ECO, full sign-off with         sign-off      +15.9      0         +4.7        0         0           11,881
 record, PASS
+release 1.3, PASS for all four        sign-off      +15.9      0         +4.5        0         0           11,881
+(Releases), 900 ps base's row
+release 1.3, metal ECO's row          sign-off      +15.9      0         +4.7        0         0           11,881
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

@@ -14,28 +14,32 @@ and 900 ps.
 
 ## Status
 
-**Release 1.3** is being prepared. It makes the 900 ps grade a base with
+**Release 1.3** is commit `438e0a6`. It makes the 900 ps grade a base with
 spare cells and decap, and changes the grade's status counter 2 by a
 metal-only ECO on that base ([Spare cells and decap](runs/spare_base.rst),
 [Metal ECO of counter 2](runs/metal_eco.rst)). Counter 2 of the 900 ps grade
 now counts only the quotes sent with status `PRICE_RANGE` or `YIELD_RANGE`;
-the 970 ps grade keeps release 1.1's counter. The base and the metal ECO have
-each passed a full sign-off, `signoff run --record` on the layouts that
-commit `f6d1144` builds; the release run of all four configurations from a
-clean checkout has not been made yet:
+the 970 ps grade keeps release 1.1's counter. Its release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of that commit with an empty
+`build/`, built and signed off all four configurations in 131 minutes on
+8 threads, and gave **SIGNOFF PASS** for each (run record
+[Releases](runs/release.rst)):
 
 | configuration | verdict | judged beside the checks of every layout |
 |---|---|---|
-| release 1.0, `signoff/pricing_engine.toml` | SIGNOFF PASS in release 1.2's release run, flow unchanged for it | `goals`, `rebuilt`, `faults` 11 of 11, `record` |
-| release 1.1 ECO, `signoff/pricing_engine_eco.toml` | SIGNOFF PASS in release 1.2's release run | `frozen`, `goals`, `rebuilt`, `faults` 11 of 11, `record` |
-| 900 ps base, `signoff/pricing_engine_fast.toml` | SIGNOFF PASS, 31 passed, record written | `frozen` (release 1.0's pins, pin order and outline), `goals`, `rebuilt`, `faults` 11 of 11 |
-| 900 ps metal ECO, `signoff/pricing_engine_fast_metal.toml` | SIGNOFF PASS, 31 passed, record written | `frozen` (base layers, pins, pin order, outline and the layers V3 to M9 of the base), `goals`, `rebuilt`, `faults` 8 of 8 |
+| release 1.0, `signoff/pricing_engine.toml` | SIGNOFF PASS, 31 passed | `goals`, `rebuilt`, `faults` 11 of 11, `record` |
+| release 1.1 ECO, `signoff/pricing_engine_eco.toml` | SIGNOFF PASS, 32 passed | `frozen`, `goals`, `rebuilt`, `faults` 11 of 11, `record` |
+| 900 ps base, `signoff/pricing_engine_fast.toml` | SIGNOFF PASS, 32 passed | `frozen` (release 1.0's pins, pin order and outline), `goals`, `rebuilt`, `faults` 12 of 12, `record` |
+| 900 ps metal ECO, `signoff/pricing_engine_fast_metal.toml` | SIGNOFF PASS, 32 passed | `frozen` (base layers, pins, pin order, outline and the layers V3 to M9 of the base), `goals`, `rebuilt`, `faults` 8 of 8, `record` |
 
 `antenna` and `levels` are not applicable to any of them, and `frozen` not to
-release 1.0. The project's own checks passed on both 900 ps layouts: reset X
+release 1.0. The project's own checks passed on all four layouts: reset X
 check 30, scan shift 99, layout measurements 6, and the views check (SS and FF
-timing 289 each, LEF 14, constraints 15, netlist proved equal). The LEFs of
-both 900 ps layouts equal release 1.0's. You integrate a 900 ps engine from
+timing 289 each, LEF 14, constraints 15, netlist proved equal). Release 1.0
+and the ECO came out byte for byte as in release 1.2, and the 900 ps base and
+its metal ECO as in their full sign-offs. The LEFs of both 900 ps layouts
+equal release 1.0's. The commits after `438e0a6` change only documents and
+records. You integrate a 900 ps engine from
 `views/fast_metal/` with the integration notes' section Release 1.3, which also
 lists the spare cells for the chip's own changes.
 
@@ -151,32 +155,32 @@ Targets of the release 1.1 layout:
 | hand-off views | equal to flat timing within 1.5 ps or 0.5% | largest 2.5 ps of 3.1 allowed (`scan_out[8]` at SS), LEF, netlist and constraints PASS | `make eco-checks` |
 | planted faults | each own check fails on its fault | 11 of 11 for the ECO, 11 of 11 for release 1.0 | release run |
 
-Targets of the 900 ps grade from release 1.3, base and metal ECO, from their
-full sign-offs and own checks:
+Targets of the 900 ps grade from release 1.3, base and metal ECO, from the
+release run, which repeated the full sign-offs figure for figure:
 
 | target | limit | base | metal ECO | run |
 |---|---|---|---|---|
-| main clock, SS 0.63 V 100 C, 5% OCV | 900 ps, setup slack >= 0 | +15.9 ps (`func`), +822 ps (`shift`) | +15.9 ps, +822 ps | full sign-off |
-| hold, SS, TT and FF | slack >= 0 | +4.5 ps (FF), +12.5 ps (TT), +28.5 ps (SS), both modes | +4.7, +12.5, +28.5 ps | full sign-off |
-| port budgets | shares of 900 ps: req 585/585 ps, tick 408.6 ps, quote 399.6/445.5 ps, others 450 ps; ring 4 ns | `sdc` and `slack` PASS | PASS | full sign-off |
-| port registers from the mean clock arrival | within 30 ps | 9.7 ps | 9.7 ps | full sign-off |
+| main clock, SS 0.63 V 100 C, 5% OCV | 900 ps, setup slack >= 0 | +15.9 ps (`func`), +822 ps (`shift`) | +15.9 ps, +822 ps | release run |
+| hold, SS, TT and FF | slack >= 0 | +4.5 ps (FF), +12.5 ps (TT), +28.5 ps (SS), both modes | +4.7, +12.5, +28.5 ps | release run |
+| port budgets | shares of 900 ps: req 585/585 ps, tick 408.6 ps, quote 399.6/445.5 ps, others 450 ps; ring 4 ns | `sdc` and `slack` PASS | PASS | release run |
+| port registers from the mean clock arrival | within 30 ps | 9.7 ps | 9.7 ps | release run |
 | clock latency and skew | | `clk` 182.6 to 290.5 ps at SS, 116.1 to 175.5 ps at FF | the same | own checks, release run |
-| static IR drop, scaled macro power | 2% per rail | 1.38% (VSS), 1.29% (VDD) | 1.38%, 1.29% | full sign-off |
-| routing layers, DRC, LVS | as release 1.0 | PASS, 0 router violations | PASS | full sign-off |
-| drop-in: pins, pin order, outline | release 1.0's | unchanged (`frozen`), LEF equal to release 1.0's | unchanged, LEF equal | full sign-off |
-| metal ECO: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | full sign-off (`frozen`) |
-| metal ECO: nets rerouted | recorded | | 4 | full sign-off (`frozen`) |
-| metal ECO: base layers and held layers V3 to M9 | unchanged | | 0 changes | full sign-off (`frozen`) |
-| cells | about 50,000 placed | 59,392 synthesized, 77,886 placed with 1,768 spare and tie cells, 12,222 decap | 59,702 synthesized from the metal copy, the base's cells | full sign-off |
+| static IR drop, scaled macro power | 2% per rail | 1.38% (VSS), 1.29% (VDD) | 1.38%, 1.29% | release run |
+| routing layers, DRC, LVS | as release 1.0 | PASS, 0 router violations | PASS | release run |
+| drop-in: pins, pin order, outline | release 1.0's | unchanged (`frozen`), LEF equal to release 1.0's | unchanged, LEF equal | release run |
+| metal ECO: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | release run (`frozen`) |
+| metal ECO: nets rerouted | recorded | | 4 | release run (`frozen`) |
+| metal ECO: base layers and held layers V3 to M9 | unchanged | | 0 changes | release run (`frozen`) |
+| cells | about 50,000 placed | 59,392 synthesized, 77,886 placed with 1,768 spare and tie cells, 12,222 decap | 59,702 synthesized from the metal copy, the base's cells | release run |
 | spare cells | kinds and reach of the plan | 1,664 in 104 clusters, every cell within 27.8 um | 1,663 left | `scripts/spare_census.py` |
 | scan | 16 chains balanced within one flop | 16 chains of 816 to 817 flops, spare flops included | the same | own checks, release run |
 | Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 5.9%, LVT 15.7%, RVT 78.4% | the same | own checks, release run |
-| throughput | <= 12 cycles and <= 10.8 ns a quote | 11.419 cycles, 10.277 ns | the same | full sign-off |
-| coverage | 90% of lines and branches | 99.1% lines, 97.3% branches | 99.1%, 97.5% | full sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 90%, 95% | full sign-off |
-| power at the workload | | 48.7 mW (37.5 mW in the macros), leakage 0.97 mW at TT | 48.6 mW | full sign-off |
+| throughput | <= 12 cycles and <= 10.8 ns a quote | 11.419 cycles, 10.277 ns | the same | release run |
+| coverage | 90% of lines and branches | 99.1% lines, 97.3% branches | 99.1%, 97.5% | release run |
+| mutants | 85% of 30, 70% of 20 in control | 90%, 95% | 90%, 95% | release run |
+| power at the workload | | 48.7 mW (37.5 mW in the macros), leakage 0.97 mW at TT | 48.6 mW | release run |
 | hand-off views | equal to flat timing within 1.5 ps or 0.5% | timing, LEF, netlist and constraints PASS | PASS | own checks, release run |
-| planted faults | each own check fails on its fault | 11 of 11 (the release-only one not planted) | 8 of 8 | full sign-off |
+| planted faults | each own check fails on its fault | 12 of 12 | 8 of 8 | release run |
 
 ## Using the repository
 
