@@ -52,7 +52,12 @@ its LEF against release 1.0's, the eight faults of
 ``signoff/fast_metal_faults.toml``, and ``record`` against its rows of
 ``runs/signoff.csv``.
 
-@CI@
+A clean clone of commit ``6e3049f`` ran ``.ci/run`` with an empty ``HOME`` and
+nothing else running, and exited with 0 after 341 s. It runs the flows and the
+four configurations' ``lock``, ``design`` and ``bench`` side by side, with the
+metal ECO's added, against 826 s for release 1.2's CI one after the other. A
+clean clone of commit ``02b5034``, which differs from ``438e0a6`` only in
+documents and records, ran it again alone and exited with 0 after 275 s.
 
 Release 1.2
 -----------
