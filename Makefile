@@ -65,7 +65,8 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 	$(call run_stage,synth,SYNTH_DIR=$(FLOW)/synth SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL)" SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIZE))
 
 $(FLOW)/floorplan.sum: FORCE | $(FLOW)/synth/$(TOP).v
-	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES) $(FLOOR_ABSTRACT),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES) $(FLOOR_ABSTRACT) \
+	  $(if $(FLOOR_PINS),flow/respace_pins.tcl $(FLOOR_PINS) $(FLOOR_OUTLINE)),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS) $(FLOOR_PLAN) $(FLOOR_UTILIZATION))
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.sum
 	$(call run_stage,floorplan,SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/floorplan.tcl)
@@ -615,3 +616,46 @@ ci-fast:
 # The metal ECO of the 900 ps grade: its lock, description and testbench on the metal copy
 ci-metal:
 	signoff run signoff/pricing_engine_fast_metal.toml --only lock,design,bench --out build/signoff_ci_metal
+
+# release 1.4 compact derivative
+# A new implementation of the newest function, release 1.1's with release 1.3's counter 2, at the
+# 970 ps clock on a smaller outline sized for 70% starting utilization. Its copy of the sources takes
+# the patches in eco/ and then those in eco/metal/, and every stage of the flow runs on it by a make of
+# its own with the derivative's settings, as for the 900 ps grade. make compact-STAGE builds a stage,
+# such as compact-place or compact-gds. The outline is committed in flow/compact_outline.tcl, which
+# make compact-outline derives from the copy's first synthesis.
+COMPACT ?= build/compact
+COMPACT_SOURCE := $(COMPACT)/src
+COMPACT_DESIGN_JSON := $(COMPACT)/design.json
+COMPACT_SIGNOFF_OUT ?= build/signoff_compact
+COMPACT_CHECKS ?= build/checks/compact
+COMPACT_OUTLINE := flow/compact_outline.tcl
+COMPACT_SETTINGS = FLOW=$(COMPACT)/flow VIEWS=$(COMPACT)/views DESIGN_JSON=$(COMPACT_DESIGN_JSON) \
+  FLOOR_PLAN=compact FLOOR_UTILIZATION=0.70 FLOOR_OUTLINE=$(COMPACT_OUTLINE) FLOOR_PINS=views/pricing_engine.lef \
+  SPARES=1 DECAP=1 SYNTH_OPTIONS='$(COMPACT_SYNTH_OPTIONS)' \
+  SIGNOFF_CONFIG=signoff/pricing_engine_compact.toml SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) EARLY_OUT=build/signoff_compact_early \
+  IR_HALF_CONFIG=build/ir_half_feed/$(TOP)_compact_half_feed.toml IR_HALF_OUT=build/signoff_compact_ir_half \
+  XPROP_NETLIST_OUT=$(COMPACT_CHECKS)/xprop_netlist SCAN_OUT=$(COMPACT_CHECKS)/scan MEASURE_LOG=$(COMPACT_CHECKS)/measure.log \
+  CHECK_VIEWS=$(COMPACT_CHECKS)/views ROUTE_PICTURE=runs/compact_layout.png
+
+.PHONY: compact-source compact-outline compact-signoff-command compact-signoff-checks compact-commit-views
+
+compact-source: $(COMPACT_DESIGN_JSON)
+
+$(COMPACT)/source.sum: FORCE
+	$(call input_sum,$(ECO_COPIED) $(ECO_PATCHES) $(METAL_PATCHES) scripts/eco_design.py,)
+
+$(COMPACT_DESIGN_JSON): $(COMPACT)/source.sum
+	@rm -rf $(COMPACT_SOURCE) && mkdir -p $(COMPACT_SOURCE)
+	cp --parents $(ECO_COPIED) $(COMPACT_SOURCE)/
+	for patch in $(ECO_PATCHES) $(METAL_PATCHES); do patch -s -d $(COMPACT_SOURCE) -p1 < $$patch || exit 1; done
+	$(PYTHON) scripts/eco_design.py --design $(COMPACT_SOURCE)/design.json --source $(COMPACT_SOURCE) --out $@
+
+# Derive the outline from the copy's first synthesis. Run it once and commit the file.
+compact-outline: $(COMPACT_DESIGN_JSON)
+	$(MAKE) synth $(COMPACT_SETTINGS)
+	FLOOR_OUTLINE_WRITE=$(COMPACT_OUTLINE) SYNTH_NETLIST=$(COMPACT)/flow/synth/$(TOP).v FLOW_BUILD=$(COMPACT)/flow \
+	  FLOOR_UTILIZATION=0.70 FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/floorplan.tcl
+
+compact-%: $(COMPACT_DESIGN_JSON) FORCE
+	$(MAKE) $* $(COMPACT_SETTINGS)
