@@ -405,6 +405,34 @@ def check_chains(design, directions, failures):
                    + ("" if not problems else ": " + "; ".join(problems[:8])))
 
 
+def check_pin_order(design, reference, failures):
+    """Each edge's pins in the order of a reference abstract."""
+    with open(reference) as handle:
+        text = handle.read()
+    width = float(re.search(r"SIZE (\S+) BY (\S+)", text).group(1))
+    order = defaultdict(list)
+    for name, body in re.findall(r"^  PIN (\S+)\n(.*?)^  END \1", text, re.S | re.M):
+        rect = re.search(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+)", body)
+        if not rect or rect.group(1) == "M9":
+            continue
+        x1, y1, x2, y2 = map(float, rect.groups()[1:])
+        edge = "west" if x1 < 0.01 else "east" if x2 > width - 0.01 else "south"
+        order[edge].append(((y1 + y2) / 2 if edge != "south" else (x1 + x2) / 2, name))
+    x0, y0, x1, y1 = design.die
+    for edge, pins in sorted(order.items()):
+        wanted = [name for _, name in sorted(pins)]
+        placed = []
+        for name in wanted:
+            layer, location, _ = design.pins.get(name, (None, None, False))
+            if location is None:
+                placed.append((float("inf"), name))
+            else:
+                placed.append((location[1] if edge != "south" else location[0], name))
+        swapped = [f"{first[1]} and {second[1]}" for first, second in zip(placed, placed[1:]) if first[0] > second[0] + 1e-6]
+        failures.check(not swapped, f"{edge} pins in the reference order ({len(wanted)} pins)"
+                       + ("" if not swapped else ": out of order " + "; ".join(swapped[:6])))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True, help="DEF of the floorplan stage")
@@ -413,7 +441,17 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the ASAP7 cells and the three macros)")
     parser.add_argument("--move-pin", metavar="PIN",
                         help="move this pin onto the west edge before checking, to see the check fail")
+    parser.add_argument("--plan", choices=["release", "compact"], default="release",
+                        help="floorplan plan: release 1.0's, or the compact derivative's")
+    parser.add_argument("--pin-order", default="views/pricing_engine.lef",
+                        help="abstract whose pin order the compact plan keeps")
     args = parser.parse_args()
+
+    # The compact derivative starts at 70% and its macro row at 14 um.
+    global UTILIZATION, ROW_START
+    if args.plan == "compact":
+        UTILIZATION = 0.70
+        ROW_START = 14.0
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     lefs = args.lef or ([os.path.join(platform, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in "R L SL".split()]
@@ -439,6 +477,8 @@ def main():
     check_macros(placed, sizes, failures)
     check_keepouts(placed, sizes, failures)
     check_pins(placed, failures)
+    if args.plan == "compact":
+        check_pin_order(placed, args.pin_order, failures)
     check_layers(placed, args.flow, failures)
     check_chains(placed, directions, failures)
     print(f"check_floorplan: {failures.count} failed", flush=True)
