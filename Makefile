@@ -181,7 +181,7 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 # Release 1.0 is built and signed off first, then the ECO on its database, under its own configuration.
 # The 900 ps grade follows, from its own synthesis, and then its metal ECO on its final database.
 signoff: signoff-command signoff-checks eco-signoff-command eco-signoff-checks fast-signoff-command fast-signoff-checks \
-  metal-signoff-command metal-signoff-checks
+  metal-signoff-command metal-signoff-checks compact-signoff-command compact-signoff-checks
 
 signoff-command: $(FLOW)/final/$(TOP).gds views
 	$(call run_stage,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
@@ -275,7 +275,8 @@ early: $(FLOW)/place.odb
 	$(call run_stage,early,signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/place.def --out $(EARLY_OUT))
 
 check-floorplan: $(FLOW)/place.odb
-	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def --flow flow
+	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def --flow flow \
+	  --plan $(or $(FLOOR_PLAN),release)
 
 # release 1.1 ECO
 # The release 1.0 sources stay as they are. The patches in eco/ go onto a copy of the RTL, the model
@@ -579,15 +580,15 @@ include scripts/checks.mk
 # continuous integration
 # The testbench, coverage and mutants run on the RTL, and the flow runs through placement. Each
 # check stops the run on a failure; items listed in signoff/pending leave the verdict open. The copies
-# of the sources are made first, and the flows and the four configurations' sign-off runs then go
+# of the sources are made first, and the flows and the five configurations' sign-off runs then go
 # side by side, each in its own folder, to keep CI within 15 minutes.
-CI_PARTS := ci-flow ci-fast ci-function ci-eco ci-fast-function ci-metal
-CI_JOBS ?= 6
+CI_PARTS := ci-flow ci-fast ci-compact ci-function ci-eco ci-fast-function ci-metal ci-compact-function
+CI_JOBS ?= 8
 
 .PHONY: ci $(CI_PARTS)
 
 ci:
-	$(MAKE) eco-source fast-source metal-source
+	$(MAKE) eco-source fast-source metal-source compact-source
 	$(MAKE) -j $(CI_JOBS) --output-sync=line $(CI_PARTS)
 
 ci-flow: place check-floorplan
@@ -659,3 +660,45 @@ compact-outline: $(COMPACT_DESIGN_JSON)
 
 compact-%: $(COMPACT_DESIGN_JSON) FORCE
 	$(MAKE) $* $(COMPACT_SETTINGS)
+
+compact-signoff-command: private FLOW = $(COMPACT)/flow
+compact-signoff-command: $(COMPACT_DESIGN_JSON)
+	$(MAKE) gds views $(COMPACT_SETTINGS)
+	$(call run_stage,compact_signoff,signoff run signoff/pricing_engine_compact.toml --out $(COMPACT_SIGNOFF_OUT) $(SIGNOFF_ARGS))
+
+compact-signoff-checks: $(COMPACT_DESIGN_JSON)
+	$(MAKE) signoff-checks $(COMPACT_SETTINGS) CHECK_VIEWS_DESIGN=$(COMPACT_DESIGN_JSON)
+
+compact-commit-views: $(COMPACT_DESIGN_JSON)
+	$(MAKE) views $(COMPACT_SETTINGS)
+	@mkdir -p views/compact
+	cp $(COMPACT)/views/$(TOP).lef $(COMPACT)/views/$(TOP)_ss.lib $(COMPACT)/views/$(TOP)_ff.lib views/compact/
+
+# pad sets of the derivative: the worst set feeds the sign-off's drop analysis, and the best set and
+# every other pad of the worst set are analysed beside it
+COMPACT_PADS_OUT ?= build/ir_pads
+.PHONY: compact-pads compact-pad-drops
+compact-pads: $(COMPACT_DESIGN_JSON)
+	$(MAKE) floorplan $(COMPACT_SETTINGS)
+	@mkdir -p $(COMPACT_PADS_OUT)
+	$(PYTHON) scripts/pad_sets.py --def $(COMPACT)/flow/floorplan.def --worst signoff/compact_pads.toml \
+	  --best $(COMPACT_PADS_OUT)/best_pads.toml --half $(COMPACT_PADS_OUT)/half_pads.toml
+
+compact-pad-drops: compact-pads
+	$(MAKE) gds $(COMPACT_SETTINGS)
+	for set in best half; do \
+	  sed -e 's|"signoff/compact_pads.toml"|"$(COMPACT_PADS_OUT)/'$$set'_pads.toml"|' signoff/pricing_engine_compact.toml \
+	    > $(COMPACT_PADS_OUT)/$(TOP)_compact_$$set.toml || exit 1; \
+	  signoff run $(COMPACT_PADS_OUT)/$(TOP)_compact_$$set.toml --only ir -v --out build/signoff_compact_ir_$$set || exit 1; \
+	done
+
+# The compact derivative: its lock, description and testbench, and its flow through placement with the
+# spare cells, the floorplan check of its own plan, the equivalence proof and the early sign-off
+ci-compact-function:
+	signoff run signoff/pricing_engine_compact.toml --only lock,design,bench --out build/signoff_ci_compact
+
+ci-compact:
+	$(MAKE) compact-place
+	$(MAKE) compact-check-floorplan
+	$(MAKE) compact-equivalence
+	$(MAKE) compact-early
