@@ -195,3 +195,63 @@ written, and each test passes on the design as it stands.
      - ``+test=resets``: a tick at edge 4 after release is not taken and one at
        edge 5 is; a request shown only in the cycle before the port opens is
        not taken
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (specification, section Compact
+derivative) was reviewed in the same way before its floorplan script. Each
+fault below is answered in that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - M9 straps re-pitched to fit the outline left pads off their straps: 20
+       straps a rail at 9.5 um put the VDD pads at x = 53.28 and 139.68 um
+       4.3 and 3.4 um away from the nearest VDD strap.
+     - high
+     - The straps keep the 10.8 um pitch and both phases (VDD at
+       10.08 + 10.8 k um, VSS at 6.48 + 10.8 k um), 17 a rail on the compact
+       die.
+     - ``scripts/pad_sets.py`` reads the straps from the floorplan DEF and
+       places every pad on a strap of its own rail; ``ir`` in the
+       derivative's sign-off
+   * - C2
+     - At release 1.0's pad offset only 20 VDD and 12 VSS pads land on a die
+       of 191 by 136 um, so each VSS pad carries 1.67 times its current, on the
+       rail that was already the worse (1.46% against 1.20%).
+     - high
+     - The 2% target holds at the worst pad set over every allowed position,
+       12 pads a rail, which the sign-off's drop analysis is fed with.
+     - ``ir`` with ``signoff/compact_pads.toml``; ``make compact-pad-drops``
+       for the best set and half of the worst
+   * - C3
+     - One pad offset cannot hold for four engines side by side at the new
+       width: at a 190.3 um pitch a neighbour's VSS pads land 0.5 um from its
+       own VDD straps.
+     - high
+     - The engine may sit at any x step of 10.8 um on the chip's pad grid,
+       which keeps every pad on a strap of its own rail. The integration notes
+       state the allowed positions.
+     - ``scripts/pad_sets.py`` covers all four x steps and every y offset
+   * - C4
+     - The outline arithmetic followed no single rule.
+     - medium
+     - The core is the macro area plus the scan-inserted cell area of the
+       patched copy's first synthesis, divided by 0.70, inside the flow's
+       1.08 um core margin and under the locked ceiling of 26,300 um2.
+     - ``make compact-outline`` writes ``flow/compact_outline.tcl``; the
+       floorplan check holds 70% +- 1%; ``goals`` holds the die area and aspect
+   * - C5
+     - The outline was to be fixed late, so a failed run could grow it.
+     - medium
+     - The outline is fixed right after the first synthesis, committed, and
+       never grows after a failed run.
+     - ``flow/compact_outline.tcl`` is read by every later floorplan run
