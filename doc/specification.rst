@@ -261,7 +261,8 @@ gets a cluster at the centroid of its cells. A tile with a quarter more cells
 than the mean, or whose registers come a third or more from the lanes, the
 reciprocal and accrual units and the control registers, gets two, at the
 centroids of its west and east halves. This gives 104 clusters, 39 tiles with
-two, for 1,664 spare cells and 104 tie cells, 2.7% of the placed cells.
+two, for 1,664 spare cells and 104 tie cells, 2.27% of the placed cells (1,768 of
+77,886 in release 1.3's base).
 About 95% of the cells lie within 10.7 um of a cluster, and the farthest, a
 port register at the west edge, lies 27.6 um away. ``scripts/spare_census.py``
 counts them and measures the reach on any DEF of the grade.
@@ -331,3 +332,116 @@ timing target at both corners. The lane loop and the reciprocal passes are where
 SLVT concentrates. The flow's leakage stage does this between routing and the
 stream, and its run record gives the census and the TT leakage before and
 after.
+
+Compact derivative
+------------------
+
+From release 1.4 the engine also comes as a compact derivative,
+``pricing_engine_compact``: the same function at the same 970 ps clock and
+with every other limit of this specification, on a smaller outline. It is
+built from the newest function (release 1.1's status counter 9 and release
+1.3's counter 2 are in its RTL) and implemented from synthesis on. Release
+1.0, the 1.1 ECO, the 900 ps grade and its metal ECO are not changed by it.
+
+Outline
+~~~~~~~
+
+The die is a rectangle 1.4 times as wide as it is tall. Its core is the macro
+area plus the scan-inserted cell area of the patched copy's first synthesis,
+divided by 0.70, inside the flow's 1.08 um core margin. The outline is derived
+once, right after that synthesis (``make compact-outline``), and is committed
+in ``flow/compact_outline.tcl``. Every later run reads it, so it never grows
+after a failed run. The synthesis runs at high effort, as for the 900 ps
+grade, because the high effort builds the adders behind the carry-save trees
+as fast adders and gave the smaller netlist (62,099 cells and 16,612 um2,
+against 62,917 and 16,634 um2 at the default effort).
+
+==============================  ===========================
+figure                          value
+==============================  ===========================
+macro area                      7,383.6 um2
+scan-inserted cell area         10,325.7 um2
+core                            188.730 x 134.190 um
+die                             190.890 x 136.350 um (1.400:1)
+die area                        26,028 um2 (77.7% of release 1.0's)
+utilization at the floorplan    69.9%
+==============================  ===========================
+
+Floorplan
+~~~~~~~~~
+
+The data flow and the pin sides are those of release 1.0. Request and tick
+pins are on the west edge, quote pins on the east, and ring and scan pins on
+the south. Each edge keeps release 1.0's pin order and each pin its layer. The
+pins are re-spaced by scaling their positions along the shorter edges, with
+2 um kept at each corner, and set on the next track of their layer that keeps
+the order and two tracks from the previous pin on that layer
+(``flow/respace_pins.tcl``).
+
+The macro row keeps its order, orientations and 12 um channels, but starts
+14 um from the west edge instead of 20 um. The core is 134 um tall, so the
+band under the 84 um terms banks shrinks from about 68 um to 48.6 um, and
+about 1,000 um2 of logic that sat in that band must find room elsewhere. The
+row therefore ends 133.6 um from the west edge, and the lanes get an east
+column of 55 um over the full height. The intake keeps a 14 um strip beside
+T0, which holds the request port registers and their buffers. The benchmark
+macro moves from 50 um to 40 um from the west edge, under the tick solver,
+which follows the row west. No fences are used; global placement puts the
+units by their connections.
+
+Power and feed
+~~~~~~~~~~~~~~
+
+The grid is release 1.0's. The M9 straps keep the 10.8 um pitch and both
+phases (VDD at 10.08 + 10.8 k um, VSS at 6.48 + 10.8 k um), which gives 17
+straps a rail, and stay the supply pins.
+
+The chip's pads keep release 1.0's grid: VDD pads at x = 10.08 + 43.2 i and
+y = 9.68 + 38.7 j um, VSS pads 18.0 um east and 19.35 um north of them, each a
+16 um pad fed at three points 6 um apart on the M9 strap under it. The engine
+may sit at any x step of 10.8 um on that grid and at any height, which keeps
+every pad on a strap of its own rail. A pad counts when all three of its feed
+points lie on the strap. ``scripts/pad_sets.py`` goes through the four x steps
+and every y offset in steps of 0.05 um.
+
+=========  =========================  =======================================
+rail       pads, worst to best        worst set
+=========  =========================  =======================================
+VDD        12 to 20                   x step 1 (10.8 um), y offset 2.65 um:
+                                      4 columns by 3 rows, the bottom 45 um
+                                      of the core without a pad
+VSS        12 to 20                   x step 3 (32.4 um), y offset 22.0 um:
+                                      4 columns by 3 rows
+=========  =========================  =======================================
+
+Among the sets of fewest pads, the worst is the one whose farthest core point
+lies furthest from a pad (55.2 um, against 28.8 um for the best set). The 2%
+drop target holds at that worst set, which ``signoff/compact_pads.toml`` gives
+to the sign-off's drop analysis. The drop with the best set and with every
+other pad of the worst set is analysed beside it (``make compact-pad-drops``).
+
+Spares, decap and clock
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells follow release 1.3's kinds and cluster rule, and the rule
+sizes them to the smaller die by itself: 61 tiles of 21.6 um hold enough
+cells, 35 of them take two clusters, which gives 90 clusters, 1,440 spare
+cells and 90 tie cells. Decap takes a quarter of the free sites after the
+clock tree, as in release 1.3. The free area is 4,432 um2 against about
+12,000 um2, so decap shrinks to about 1,100 um2 and 20 pF.
+
+The clock tree is built as in the other bases. The port registers of ``clk``
+must stay within 30 ps of their clock's mean arrival.
+
+Port hold
+~~~~~~~~~
+
+The hold at FF on the scan inputs is thin in every base, because the shift
+paths from ``scan_in`` reach the first flop of a chain through a few buffers
+only, and the flow's hold repair on the global routes aims at a margin of
+15 ps. After detailed routing the stage's own extraction gave the derivative
++1.1 ps in shift mode at FF before leakage recovery and +4.1 ps after it, so
+that margin is mostly spent by detailed routing, which the repair cannot
+see. The margin that the derivative plans at the ports is the one that the
+sign-off's extraction leaves; its record gives the stage's figure beside the
+sign-off's.
