@@ -391,3 +391,89 @@ cluster. The metal ECO of release 1.3 took one XOR2, ``spare_083_xor2_0``,
 and leaves 1,663 spare cells, all of its kinds still in every cluster but
 cluster 83, which keeps no free XOR2.
 
+
+Compact derivative
+------------------
+
+The compact derivative, ``pricing_engine_compact``, has the function of the
+900 ps grade's metal ECO (counter 2 counts ``PRICE_RANGE`` and
+``YIELD_RANGE`` quotes, counter 9 ``TERMS_ERROR`` quotes) at the 970 ps clock
+with the port budgets of the 970 ps grade, on a die of 190.890 by 136.350 um.
+You integrate it from ``views/compact/``, which holds its LEF and its SS and
+FF Liberty, and from the other views of ``make compact-views``.
+
+Pins
+~~~~
+
+The pins are on the same edges and in the same order along each edge as
+release 1.0's, each on the same layer, re-spaced for the shorter edges. The
+west edge carries 229 pins, the east 130 and the south 101; ``clk`` enters at
+46% of the height. Take the positions from ``views/compact/pricing_engine.lef``.
+
+Position on the pad grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The supply pins are 17 M9 straps a rail, at the pitch and phases of release
+1.0 (VDD at 10.08 + 10.8 k um, VSS at 6.48 + 10.8 k um, k = 0 to 16), each from
+y = 1.071 to 135.279 um. The chip's pad grid is release 1.0's (VDD pads at
+10.08 + 43.2 i and 9.68 + 38.7 j um, VSS pads 18.0 um east and 19.35 um north
+of them). Place the engine's origin at a multiple of 10.8 um in x from the
+origin of release 1.0's placement on that grid, at any height. Every pad over
+the engine then lies on a strap of its own rail. Four engines side by side
+take a pitch of 194.4 um (the width rounded up to 10.8 um) or any larger
+multiple of 10.8 um. A pad feeds the engine when its centre and the points
+6 um to either side lie on the strap, so each rail gets between 12 and 20 pads
+depending on the position:
+
+=========================  ==============  ==============
+feed                       VDD drop        VSS drop
+=========================  ==============  ==============
+worst set, 12 pads a rail  2.04%, 14.3 mV  1.64%, 11.5 mV
+best set, 20 pads a rail   DROPBV          DROPBS
+every other pad of the     DROPHV          DROPHS
+worst set, 6 a rail
+=========================  ==============  ==============
+
+The worst set is the sign-off's feed. ``make compact-pads`` lists the sets and
+writes the pad positions of each, and ``make compact-pad-drops`` runs the drop
+analysis on the best set and on the half of the worst set.
+
+Port timing, clock and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port timing of the views (``scripts/view_ports.py``, 40 ps slew and 46.08 fF),
+against release 1.1's:
+
+=====================  ===================  ===================  ===================  ===================
+interface              release 1.1, SS      compact, SS          release 1.1, FF      compact, FF
+=====================  ===================  ===================  ===================  ===================
+request in             setup -47.8, hold    setup -35.2, hold    setup -52.9, hold    setup -54.4, hold
+                       148.7                162.4                106.5                120.4
+``req_ready`` out      613.4                675.0                316.1                353.8
+ticks in               setup -45.6, hold    setup -38.6, hold    setup -49.7, hold    setup -53.0, hold
+                       150.4                171.1                106.9                123.8
+``quote_ready`` in     setup 120.6, hold    setup 178.3, hold    setup 40.5, hold     setup 43.2, hold
+                       148.5                139.5                99.0                 111.4
+quote out              658.4                763.7                334.8                385.3
+ring in                setup -65.8, hold    setup 22.9, hold     setup -51.1, hold    setup -27.8, hold
+                       212.3                276.9                123.2                162.0
+ring out               664.1                840.6                336.4                420.2
+scan in                setup 51.3, hold     setup 103.9, hold    setup 0.1, hold      setup 12.5, hold
+                       211.4                241.6                124.7                152.5
+=====================  ===================  ===================  ===================  ===================
+
+The outputs are the latest clock to output in ps. The derivative's clock tree
+is longer than release 1.1's: the ``clk`` port registers' mean arrival is
+292.4 ps at SS and 177.5 ps at FF by the flow's own extraction, and the
+``clk`` latency is 224.6 to 316.7 ps at SS and 131.3 to 197.3 ps at FF
+(``make compact-signoff-checks``). That moves the clock to output and the
+input hold by about as much. The FF view asks 152.5 ps of hold on the scan
+inputs, against 124.7 ps in release 1.1's, so your scan routing must give
+about 28 ps more. The derivative draws 45.9 mW at the workload at TT.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative holds 90 clusters of the spare cells of release 1.3, named and
+tied as in the 900 ps base, with 1,440 spare cells and 90 tie cells. Every
+cell lies within 14.7 um of a cluster.

@@ -97,9 +97,92 @@ for 1,440 spare cells and 90 tie cells, 1.93% of the 79,437 standard cells.
 of a cluster (``u_terms.rdata[71]``), 95% within 10.8 um, and 6.2 um away on
 average.
 
+Sign-off
+--------
+
+The full sign-off of the development build at commit ``8301d4f`` (``make
+compact-signoff-command``, 20 minutes on 8 threads) gave SIGNOFF FAIL, with 28
+checks passed and ``ir``, ``faults`` and ``record`` failed:
+
+::
+
+  FAIL  ir           1 of 2 items passed, 1084 s
+          fail drop/VDD: 2.0386 % (at most 2), 14.3 mV at u_bench.u_sram.u_macro (49.454, 11.88)
+          note: static, with ideal supplies: VDD at the 36 points of power.sources; VSS at the 36 points of power.sources
+  ERROR faults       11 of 12 items passed, 494 s
+          error compact_views_changed_arc: the command fails without the fault
+  ERROR record       0 of 1 items passed, 0 s
+
+The worst VDD set has three rows of pads at y = 45.73, 84.43 and 123.13 um,
+so the bottom 45 um of the core, where the benchmark macro stands, is fed
+through the M9 and M8 straps from the lowest row. The drop sits at the
+macro's corner between the pad columns at x = 42.48 and 85.68 um. VSS, whose
+worst set also has 12 pads, came to 1.64%. The worst point is the benchmark macro's
+own supply terminal, 14.3 mV down, while no standard cell is more than 9.3 mV
+down (``ir/VDD.voltage.csv``, lowest per 20 by 15 um tile):
+
+::
+
+  bottom band, tiles from the west edge (mV)
+  7.5   8.1   8.3   8.0   5.8   4.4   3.7   3.5   3.0   3.2
+  7.9   9.2  14.3   9.0   6.3   5.3   4.6   4.1   2.7   2.6
+
+So most of the miss is the macro's local feed: its M4 supply pins reach the
+grid only through the 0.12 um M5 straps that cross it at a 5.4 um pitch. The
+grid is still release 1.0's. Denser M5 over the benchmark macro, or wider M8
+and M9 straps at the same pitch and phases, are the changes to try first; none
+has been run yet.
+
+The clean run of the planted fault on the FF view failed because the views
+check misses on the derivative itself: three output arcs of
+``quote_data[112]`` at 10 ps and 5 fF are 1.51 to 1.67 ps earlier in the view
+than in flat timing, against 1.50 to 1.56 ps allowed. SS passed all 289.
+
+The own checks (``make compact-signoff-checks``) passed the reset X check
+(30), the scan shift through all 16 chains (99), the layout measurements (6),
+the LEF (14), the constraints (15) and the netlist proof, and failed FF
+timing of the views by those three arcs (286 of 289).
+
+Against release 1.1
+-------------------
+
+Release 1.1 has the same clock and nearly the same function (it lacks
+release 1.3's counter 2). Its figures are from its release run, the
+derivative's from the development sign-off above.
+
+===============================  ====================  ====================
+figure                           release 1.1 (ECO)     compact
+===============================  ====================  ====================
+die area                         33,509 um2            26,028 um2
+core area                        32,712 um2            25,326 um2
+utilization, floorplan           54% (plan)            69.9%
+utilization, sign-off            58.0%                 76.7%
+cell area, sign-off              11,573 um2            12,043 um2
+synthesized cells                63,087                62,092
+placed cells (census)            76,687                79,437, with 1,530
+                                                       spare and tie cells
+routed wire                      477,070 um            507,312 um
+overflow                         4 edges (ECO routes)  0
+setup, SS                        +18.8 ps              +19.6 ps
+hold, worst                      +2.8 ps               +4.3 ps
+power at the workload            44.7 mW               45.9 mW
+TT leakage after recovery        49.22 uW (release     53.18 uW
+                                 1.0)
+Vt, SLVT / LVT / RVT             4.6 / 11.4 / 84.0%    4.8 / 9.3 / 85.9%
+drop, VDD / VSS                  1.20 / 1.46% (20      2.04 / 1.64% (12
+                                 pads a rail)          pads, worst set)
+===============================  ====================  ====================
+
+The layout pictures are ``runs/layout.png`` for release 1.0, under the ECO,
+and ``runs/compact_layout.png`` for the derivative.
+
 Not done
 --------
 
+- The drop at the worst pad set misses 2% on VDD, and the faults and
+  record checks fail, as above; they stand in ``signoff/pending``.
+- The best pad set and the half of the worst set are analysed by ``make
+  compact-pad-drops``, whose figures are in the integration notes.
 - The routed wire grew, and the cause has not been read from the layout.
 - The record does not yet say why the 900 ps base's ``scan_in[0]`` hold fell
   by 5 ps against release 1.2's layout; that path was not traced.

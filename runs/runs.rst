@@ -22,6 +22,11 @@ cells and decap (record Spare cells and decap), and status counter 2 changes by
 a metal ECO on it (record Metal ECO of counter 2). The metal ECO stage is not
 timed, and its sign-off row gives its timing.
 
+The compact derivative of release 1.4 is the 970 ps engine with the newest
+function on a die of 26,028 um2, in the record Compact derivative. Its rows
+start with "compact". Its development sign-off failed on the VDD drop at the
+worst pad set, and release 1.4 has not been released.
+
 Release 1.1 adds status counter 9 as an ECO on the release 1.0 database, in
 the record Release 1.1 ECO. Its rows give the ECO stage's own extraction, and
 the sign-off's for the sign-off rows.
@@ -103,6 +108,13 @@ record, PASS
 release 1.3, PASS for all four        sign-off      +15.9      0         +4.5        0         0           11,881
 (Releases), 900 ps base's row
 release 1.3, metal ECO's row          sign-off      +15.9      0         +4.7        0         0           11,881
+compact, placement (Compact           place         -95.1      -10,242   +9.2 ideal  not run   not run     10,896
+derivative)
+compact, clock tree                   clock tree    +4.9       0         +8.9        not run   not run     not read
+compact, global route and repair      global route  +11.3      0         +1.2        0         not run     not read
+compact, routed and recovered         leakage       +14.6      0         +4.1        0         0 router    not read
+compact, development sign-off         sign-off      +19.6      0         +4.3        0         0           12,043
+(VDD drop 2.04%, open)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

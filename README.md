@@ -14,6 +14,43 @@ and 900 ps.
 
 ## Status
 
+**Release 1.4 is not released yet.** Its compact derivative,
+`signoff/pricing_engine_compact.toml`, is the same engine at 970 ps with the
+newest function (counters 9 and 2 of releases 1.1 and 1.3) on a die of
+190.890 by 136.350 um (26,028 um2, 77.7% of release 1.0's), sized for 70%
+starting utilization from its first synthesis ([Compact derivative](runs/compact.rst)).
+Its first routed layout met timing and the floorplan targets, but the full
+sign-off of the development build at commit `8301d4f` gave **SIGNOFF FAIL**
+with 28 checks passed and three failed, each listed in `signoff/pending`:
+
+- `ir`: the VDD drop is 2.04% (14.3 mV) at the worst of the chip's pad sets,
+  12 pads a rail, against the 2% limit; VSS is 1.64%. The grid is still
+  release 1.0's, and no change to it has been tried.
+- `faults`: the clean run of one planted fault fails, because the views
+  check itself misses on the derivative's FF view (three output arcs of
+  `quote_data[112]` by up to 0.11 ps over the tolerance).
+- `record`: the derivative has no recorded sign-off run yet.
+
+The own checks on the derivative passed except that views check: reset X
+check 30, scan shift 99, layout measurements 6, LEF 14, constraints 15, SS
+timing 289 and FF timing 286 of 289, netlist proved equal. The release run of
+release 1.4, with all five configurations, has not been made. Releases 1.0
+to 1.3 are unchanged, and `make signoff` builds and signs off all five
+configurations.
+
+| target, compact derivative | limit | measured, development sign-off |
+|---|---|---|
+| main clock, SS, 5% OCV | 970 ps, setup slack >= 0 | +19.6 ps |
+| hold, SS, TT and FF | slack >= 0 | +4.3 ps |
+| outline | die at most 26,300 um2, aspect 1.39 to 1.41 | 26,028 um2, 1.400 |
+| utilization | 70% +- 1% at the floorplan | 69.9%; 76.7% at sign-off |
+| static IR drop, worst pad set | 2% per rail | **2.04% (VDD, open)**, 1.64% (VSS) |
+| cells | | 62,092 synthesized, 79,437 placed with 1,440 spare and 90 tie cells, 4,974 decap |
+| scan | 16 chains balanced within one flop | 814 to 815 flops |
+| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 4.8%, LVT 9.3%, RVT 85.9% |
+| power at the workload | | 45.9 mW |
+| routed wire, overflow | | 507,312 um, 0 gcell edges |
+
 **Release 1.3** is commit `438e0a6`. It makes the 900 ps grade a base with
 spare cells and decap, and changes the grade's status counter 2 by a
 metal-only ECO on that base ([Spare cells and decap](runs/spare_base.rst),
@@ -186,9 +223,9 @@ release run, which repeated the full sign-offs figure for figure:
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: testbench, coverage and mutants on the RTL, the ECO's testbench on the patched copy, the flow through placement, equivalence, the early sign-off and the floorplan, reset and scan checks, the 900 ps grade's testbench, flow through placement with its spare cells, equivalence and early sign-off, and the metal ECO's testbench, side by side |
+| `make ci` | the CI test command: testbench, coverage and mutants on the RTL, the ECO's testbench on the patched copy, the flow through placement, equivalence, the early sign-off and the floorplan, reset and scan checks, the 900 ps grade's testbench, flow through placement with its spare cells, equivalence and early sign-off, and the metal ECO's testbench, and the compact derivative's testbench and flow through placement with its floorplan check, equivalence and early sign-off, side by side |
 | `make synth floorplan place cts route leakage gds` | the flow stage by stage, each from the stage before it |
-| `make signoff` | every stage from a clean build to GDS and the views, the full sign-off and the own checks of release 1.0, then the same for the ECO, the 900 ps base and its metal ECO; `SIGNOFF_ARGS=--release` for a release |
+| `make signoff` | every stage from a clean build to GDS and the views, the full sign-off and the own checks of release 1.0, then the same for the ECO, the 900 ps base, its metal ECO and the compact derivative; `SIGNOFF_ARGS=--release` for a release |
 | `make views` | the hand-off views: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
 | `make check-views` | the views against the final database: timing, LEF, netlist and constraints |
 | `make ir-half-feed` | the drop with every other bump of the chip's feed |
@@ -203,6 +240,10 @@ release run, which repeated the full sign-offs figure for figure:
 | `make metal-source metal-synth` | the metal copy of the sources for release 1.3's counter 2, and its synthesis with the grade's settings |
 | `make metal-eco metal-gds metal-views` | the metal-only ECO on the 900 ps base's final DEF, its GDS and its views |
 | `make metal-signoff-command metal-signoff-checks` | the metal ECO's full sign-off and own checks |
+| `make compact-source`, `make compact-outline` | the compact derivative's copy of the sources, and the derivation of its outline from the copy's first synthesis into `flow/compact_outline.tcl` |
+| `make compact-STAGE` | a stage of the compact derivative in `build/compact`, such as `compact-place` or `compact-views` |
+| `make compact-signoff-command compact-signoff-checks` | the compact derivative's full sign-off and own checks |
+| `make compact-pads compact-pad-drops` | the chip's pad sets over the derivative's allowed positions, and the drop with the best set and half of the worst |
 | `make metal-picture` | the spare clusters and the rerouted wires, in `runs/metal_layout.png` |
 | `make endpoint-timing ENDPOINT_DB=... ENDPOINT_PINS=...` | setup at SS and hold at FF into given pins of a routed database |
 | `make paths PATHS_STAGE=place` | the worst setup paths by class of a stage's database (`fast-paths` for the grade) |
@@ -232,6 +273,6 @@ installs the rest. `build/` may be a link to a folder outside the checkout.
 | `constraints/` | SDC by mode, clock and interface, with the grade's period and budgets in `grade_970.sdc` and `grade_900.sdc`, and the 900 ps grade's modes in `*_fast.sdc` |
 | `flow/` | the floorplan, scan, grid, placement, spare cell, clock tree, decap, routing, leakage, stream, views, ECO and metal ECO stages |
 | `tools/` | everything that names a tool or carries its options |
-| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 900 ps grade and of its metal ECO, the locked limits, the planted faults and the open items |
-| `views/` | the committed abstract and SS and FF timing views of release 1.0 (`make views`), of release 1.1 in `views/eco/` (`make eco-views`), of the 900 ps base in `views/fast/` (`make fast-views`) and the metal ECO's Liberty in `views/fast_metal/` (`make metal-views`) |
+| `signoff/` | the sign-off configurations of release 1.0, of the ECO, of the 900 ps grade, of its metal ECO and of the compact derivative, its pad sets, the locked limits, the planted faults and the open items |
+| `views/` | the committed abstract and SS and FF timing views of release 1.0 (`make views`), of release 1.1 in `views/eco/` (`make eco-views`), of the 900 ps base in `views/fast/` (`make fast-views`), the metal ECO's Liberty in `views/fast_metal/` (`make metal-views`) and the compact derivative's in `views/compact/` (`make compact-views`) |
 | `doc/`, `runs/` | the specification and the run records |
