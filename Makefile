@@ -66,7 +66,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 
 $(FLOW)/floorplan.sum: FORCE | $(FLOW)/synth/$(TOP).v
 	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES) $(FLOOR_ABSTRACT) \
-	  $(if $(FLOOR_PINS),flow/respace_pins.tcl $(FLOOR_PINS) $(FLOOR_OUTLINE)),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS) $(FLOOR_PLAN) $(FLOOR_UTILIZATION))
+	  $(if $(FLOOR_PINS),flow/respace_pins.tcl $(FLOOR_PINS) $(FLOOR_OUTLINE)),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS) $(FLOOR_PLAN) $(FLOOR_UTILIZATION) $(PDN_M5_WIDTH))
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.sum
 	$(call run_stage,floorplan,SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/floorplan.tcl)
