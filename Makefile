@@ -675,7 +675,8 @@ compact-commit-views: $(COMPACT_DESIGN_JSON)
 	cp $(COMPACT)/views/$(TOP).lef $(COMPACT)/views/$(TOP)_ss.lib $(COMPACT)/views/$(TOP)_ff.lib views/compact/
 
 # pad sets of the derivative: the worst set feeds the sign-off's drop analysis, and the best set and
-# every other pad of the worst set are analysed beside it
+# every other pad of the worst set are analysed beside it, each under a name of its own so that the
+# derivative's pending rows do not apply
 COMPACT_PADS_OUT ?= build/ir_pads
 .PHONY: compact-pads compact-pad-drops
 compact-pads: $(COMPACT_DESIGN_JSON)
@@ -687,7 +688,8 @@ compact-pads: $(COMPACT_DESIGN_JSON)
 compact-pad-drops: compact-pads
 	$(MAKE) gds $(COMPACT_SETTINGS)
 	for set in best half; do \
-	  sed -e 's|"signoff/compact_pads.toml"|"$(COMPACT_PADS_OUT)/'$$set'_pads.toml"|' signoff/pricing_engine_compact.toml \
+	  sed -e 's|"signoff/compact_pads.toml"|"$(COMPACT_PADS_OUT)/'$$set'_pads.toml"|' \
+	    -e 's|^name = "pricing_engine_compact"|name = "pricing_engine_compact_'$$set'_pads"|' signoff/pricing_engine_compact.toml \
 	    > $(COMPACT_PADS_OUT)/$(TOP)_compact_$$set.toml || exit 1; \
 	  signoff run $(COMPACT_PADS_OUT)/$(TOP)_compact_$$set.toml --only ir -v --out build/signoff_compact_ir_$$set || exit 1; \
 	done

@@ -143,6 +143,16 @@ The own checks (``make compact-signoff-checks``) passed the reset X check
 the LEF (14), the constraints (15) and the netlist proof, and failed FF
 timing of the views by those three arcs (286 of 289).
 
+With the best pad set, 20 pads a rail, the same layout drops 1.29% (9.0 mV)
+on VDD and 1.17% (8.2 mV) on VSS, both at an SRAM clock buffer in the middle
+of the die (``make compact-pad-drops``, 17 minutes for the drop analysis).
+
+A first trial toward the drop, M5 straps 0.216 um wide in place of 0.12 um
+(``PDN_M5_WIDTH``, in ``build/compact_m5``), routed with no overflow and
++23.5 ps of setup at SS, but its leakage recovery stopped on a hold of
+-1.3 ps at its floor, so it reached no final DEF and no drop figure. It does
+not count as one of the three attempts.
+
 Against release 1.1
 -------------------
 
@@ -181,8 +191,8 @@ Not done
 
 - The drop at the worst pad set misses 2% on VDD, and the faults and
   record checks fail, as above; they stand in ``signoff/pending``.
-- The best pad set and the half of the worst set are analysed by ``make
-  compact-pad-drops``, whose figures are in the integration notes.
+- The drop with every other pad of the worst set had not come back when
+  this record was written.
 - The routed wire grew, and the cause has not been read from the layout.
 - The record does not yet say why the 900 ps base's ``scan_in[0]`` hold fell
   by 5 ps against release 1.2's layout; that path was not traced.
