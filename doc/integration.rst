@@ -430,7 +430,7 @@ feed                       VDD drop        VSS drop
 =========================  ==============  ==============
 worst set, 12 pads a rail  2.04%, 14.3 mV  1.64%, 11.5 mV
 best set, 20 pads a rail   1.29%, 9.0 mV   1.17%, 8.2 mV
-every other pad of the     DROPHV          DROPHS
+every other pad of the     not analysed    not analysed
 worst set, 6 a rail
 =========================  ==============  ==============
 
