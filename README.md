@@ -35,8 +35,9 @@ The own checks on the derivative passed except that views check: reset X
 check 30, scan shift 99, layout measurements 6, LEF 14, constraints 15, SS
 timing 289 and FF timing 286 of 289, netlist proved equal. The release run of
 release 1.4, with all five configurations, has not been made. Releases 1.0
-to 1.3 are unchanged, and `make signoff` builds and signs off all five
-configurations. CI now also runs the derivative's lock, description and
+to 1.3 are unchanged. `make signoff` builds all five configurations and runs
+their sign-offs and own checks; until the items above are closed, the compact
+derivative's stops it with SIGNOFF FAIL. CI now also runs the derivative's lock, description and
 testbench, and its flow through placement with the floorplan check,
 equivalence and the early sign-off; a clean clone of `35ff31c` passed `.ci/run`
 with an empty HOME in 574 s, with other runs beside it on the machine.
