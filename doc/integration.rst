@@ -430,7 +430,7 @@ feed                       VDD drop        VSS drop
 =========================  ==============  ==============
 worst set, 12 pads a rail  2.04%, 14.3 mV  1.64%, 11.5 mV
 best set, 20 pads a rail   1.29%, 9.0 mV   1.17%, 8.2 mV
-every other pad of the     not analysed    not analysed
+every other pad of the     2.47%, 17.3 mV  2.07%, 14.5 mV
 worst set, 6 a rail
 =========================  ==============  ==============
 

@@ -191,8 +191,9 @@ Not done
 
 - The drop at the worst pad set misses 2% on VDD, and the faults and
   record checks fail, as above; they stand in ``signoff/pending``.
-- The drop with every other pad of the worst set had not come back when
-  this record was written.
+- With every other pad of the worst set (6 a rail) the drop is 2.47% on VDD
+  and 2.07% on VSS, both at the benchmark macro; this half feed is an
+  analysis of margin, not a permitted feed.
 - The routed wire grew, and the cause has not been read from the layout.
 - The record does not yet say why the 900 ps base's ``scan_in[0]`` hold fell
   by 5 ps against release 1.2's layout; that path was not traced.
