@@ -66,7 +66,7 @@ $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 
 $(FLOW)/floorplan.sum: FORCE | $(FLOW)/synth/$(TOP).v
 	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES) $(FLOOR_ABSTRACT) \
-	  $(if $(FLOOR_PINS),flow/respace_pins.tcl $(FLOOR_PINS) $(FLOOR_OUTLINE)),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS) $(FLOOR_PLAN) $(FLOOR_UTILIZATION) $(PDN_M5_WIDTH))
+	  $(if $(FLOOR_PINS),flow/respace_pins.tcl $(FLOOR_PINS) $(FLOOR_OUTLINE)),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS) $(FLOOR_PLAN) $(FLOOR_UTILIZATION) $(PDN_M5_WIDTH) $(PDN_MESH_WIDTH))
 
 $(FLOW)/floorplan.odb: $(FLOW)/floorplan.sum
 	$(call run_stage,floorplan,SYNTH_NETLIST=$(FLOW)/synth/$(TOP).v FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/floorplan.tcl)
@@ -633,7 +633,7 @@ COMPACT_CHECKS ?= build/checks/compact
 COMPACT_OUTLINE := flow/compact_outline.tcl
 COMPACT_SETTINGS = FLOW=$(COMPACT)/flow VIEWS=$(COMPACT)/views DESIGN_JSON=$(COMPACT_DESIGN_JSON) \
   FLOOR_PLAN=compact FLOOR_UTILIZATION=0.70 FLOOR_OUTLINE=$(COMPACT_OUTLINE) FLOOR_PINS=views/pricing_engine.lef \
-  SPARES=1 DECAP=1 SYNTH_OPTIONS='$(COMPACT_SYNTH_OPTIONS)' \
+  SPARES=1 DECAP=1 PDN_MESH_WIDTH=1.96 SYNTH_OPTIONS='$(COMPACT_SYNTH_OPTIONS)' \
   SIGNOFF_CONFIG=signoff/pricing_engine_compact.toml SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) EARLY_OUT=build/signoff_compact_early \
   IR_HALF_CONFIG=build/ir_half_feed/$(TOP)_compact_half_feed.toml IR_HALF_OUT=build/signoff_compact_ir_half \
   XPROP_NETLIST_OUT=$(COMPACT_CHECKS)/xprop_netlist SCAN_OUT=$(COMPACT_CHECKS)/scan MEASURE_LOG=$(COMPACT_CHECKS)/measure.log \

@@ -18,8 +18,21 @@ if {[info exists ::env(PDN_M5_WIDTH)] && $::env(PDN_M5_WIDTH) ne ""} { set m5_wi
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 5.4
+# The M8 and M9 straps are 1.6 um wide unless PDN_MESH_WIDTH sets another width. The offset places
+# the first strap's centre, and a wider pair keeps both centres 3.6 um apart, so the pitch and the
+# phases of the supply pins stay the same; the deck allows at most 2.0 um on M8 and M9, and wide
+# straps need 1.0 um of spacing.
+set mesh_width 1.6
+set mesh_spacing 2.0
+set mesh_offset 5.4
+if {[info exists ::env(PDN_MESH_WIDTH)] && $::env(PDN_MESH_WIDTH) ne ""} {
+  set mesh_width $::env(PDN_MESH_WIDTH)
+  if {$mesh_width > 2.0 || 3.6 - $mesh_width < 1.0} { error "Power grid: M8 and M9 straps of $mesh_width um break the deck's width or spacing" }
+  set mesh_spacing [expr {3.6 - $mesh_width}]
+}
+puts "Power grid: M8 and M9 straps $mesh_width um wide, $mesh_spacing um apart, from $mesh_offset um"
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch 10.8 -offset $mesh_offset
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch 10.8 -offset $mesh_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -12,7 +12,6 @@ STEP_X = 10.8
 VDD_ORIGIN = (10.08, 9.68)
 VSS_SHIFT = (18.0, 19.35)
 POINT_STEP = 6.0
-STRAP_WIDTH = 1600
 SAMPLE = 0.05
 
 
@@ -34,7 +33,8 @@ def read_straps(path):
         block = re.search(rf"^\s*- {rail} (.*?) ;\s*$", special.group(1), re.S | re.M)
         if not block:
             fail(f"{path}: no special net {rail}")
-        found = re.findall(rf"M9 {STRAP_WIDTH} \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\d+) \)", block.group(1))
+        # Straps of any width count: the feed points are the pads' centres on the strap's centre line.
+        found = re.findall(r"M9 \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\d+) \)", block.group(1))
         columns = {}
         for x, y1, x2, y2 in found:
             if x2 not in ("*", x):
