@@ -209,7 +209,7 @@ views: $(VIEWS)/$(TOP)_ff.lib
 
 $(FLOW)/views.sum: FORCE | $(FLOW)/final/$(TOP).gds
 	$(call input_sum,$(FLOW)/leakage.odb $(FLOW)/final/$(TOP).gds flow/setup.tcl flow/views.tcl flow/timing_view.tcl \
-	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(VIEW_PIN_LOAD_OPTION))
 
 $(VIEWS)/$(TOP)_ff.lib: $(FLOW)/views.sum
 	@rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)
@@ -218,11 +218,11 @@ $(VIEWS)/$(TOP)_ff.lib: $(FLOW)/views.sum
 	$(call run_stage,views_ss,VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=ss FLOW_THREADS=$(PNR_THREADS) \
 	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
 	$(PYTHON) flow/adjust_view.py --model $(VIEWS_WORK)/$(TOP)_ss.lib --arrivals $(VIEWS_WORK)/$(TOP)_ss_outputs.csv \
-	  --corner ss --out $(VIEWS)/$(TOP)_ss.lib
+	  --corner ss $(VIEW_PIN_LOAD_OPTION) --out $(VIEWS)/$(TOP)_ss.lib
 	$(call run_stage,views_ff,VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=ff FLOW_THREADS=$(PNR_THREADS) \
 	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
 	$(PYTHON) flow/adjust_view.py --model $(VIEWS_WORK)/$(TOP)_ff.lib --arrivals $(VIEWS_WORK)/$(TOP)_ff_outputs.csv \
-	  --corner ff --out $@
+	  --corner ff $(VIEW_PIN_LOAD_OPTION) --out $@
 
 # The responder integrates from the committed abstract and timing views, which the sign-off compares
 # with the ones just built.
@@ -633,7 +633,7 @@ COMPACT_CHECKS ?= build/checks/compact
 COMPACT_OUTLINE := flow/compact_outline.tcl
 COMPACT_SETTINGS = FLOW=$(COMPACT)/flow VIEWS=$(COMPACT)/views DESIGN_JSON=$(COMPACT_DESIGN_JSON) \
   FLOOR_PLAN=compact FLOOR_UTILIZATION=0.70 FLOOR_OUTLINE=$(COMPACT_OUTLINE) FLOOR_PINS=views/pricing_engine.lef \
-  SPARES=1 DECAP=1 PDN_MESH_WIDTH=1.96 SYNTH_OPTIONS='$(COMPACT_SYNTH_OPTIONS)' \
+  SPARES=1 DECAP=1 PDN_MESH_WIDTH=1.96 VIEW_PIN_LOAD=1 SYNTH_OPTIONS='$(COMPACT_SYNTH_OPTIONS)' \
   SIGNOFF_CONFIG=signoff/pricing_engine_compact.toml SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) EARLY_OUT=build/signoff_compact_early \
   IR_HALF_CONFIG=build/ir_half_feed/$(TOP)_compact_half_feed.toml IR_HALF_OUT=build/signoff_compact_ir_half \
   XPROP_NETLIST_OUT=$(COMPACT_CHECKS)/xprop_netlist SCAN_OUT=$(COMPACT_CHECKS)/scan MEASURE_LOG=$(COMPACT_CHECKS)/measure.log \

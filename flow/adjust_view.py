@@ -16,8 +16,11 @@ TABLE = re.compile(r"^\s*(cell_rise|cell_fall)\(")
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 
 
-def model_times(library, arrivals):
-    """Return the model's clock to output time for every measured arc."""
+def model_times(library, arrivals, pin_load=False):
+    """Return the model's clock to output time for every measured arc.
+
+    With pin_load, the tables are read at the measured load plus the output pin's own capacitance,
+    which is where a timer reads them."""
     templates, pins = liberty.cell_pins(library, TOP)
     times = {}
     for (port, clock, side, edge), (slew, load, _) in arrivals.items():
@@ -32,6 +35,8 @@ def model_times(library, arrivals):
             tables += [liberty.Table(group, templates) for group in timing.groups if group.kind == f"cell_{edge}"]
         if len(tables) != 1:
             raise ValueError(f"{port} has {len(tables)} {side} cell_{edge} tables against {clock}")
+        if pin_load:
+            load += float(pins[port].attributes.get("capacitance", 0))
         times[(port, clock, side, edge)] = tables[0].at(input_net_transition=slew, total_output_net_capacitance=load)
     return times
 
@@ -42,6 +47,8 @@ def main():
     parser.add_argument("--arrivals", required=True)
     parser.add_argument("--corner", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--pin-load", action="store_true",
+                        help="read the tables at the load plus the output pin's capacitance, as a timer does")
     args = parser.parse_args()
 
     # read the measured times and the model
@@ -53,7 +60,7 @@ def main():
     if not arrivals:
         sys.exit(f"no clock to output times in {args.arrivals}")
     text = Path(args.model).read_text(encoding="utf-8")
-    times = model_times(liberty.parse(text), arrivals)
+    times = model_times(liberty.parse(text), arrivals, args.pin_load)
     offsets = {key: arrivals[key][2] - time for key, time in times.items()}
 
     # shift each output arc's delay tables by its offset

@@ -43,8 +43,12 @@ def bus_name(port):
 DELAY_FIGURE = re.compile(r"(output|latency)_(early|late)_(rise|fall)")
 
 
-def model_figures(library_path):
-    """Return a function giving the view's figure of a port at a slew and a load."""
+def model_figures(library_path, pin_load=False):
+    """Return a function giving the view's figure of a port at a slew and a load.
+
+    With pin_load, an output arc is read at the external load plus the output pin's own capacitance,
+    as a timer reads the view; without it, at the external load alone, as the released views were
+    checked."""
     library = liberty.read(library_path)
     templates, pins = liberty.cell_pins(library, TOP)
 
@@ -80,6 +84,8 @@ def model_figures(library_path):
             kind = f"cell_{match.group(3)}"
             if match.group(1) == "output":
                 found = tables(port, clock, "rising_edge", early=(match.group(2) == "early"))
+                if pin_load:
+                    point["total_output_net_capacitance"] = load + float(pins[port].attributes.get("capacitance", 0))
             else:
                 found = tables(port, clock, "min_clock_tree_path" if match.group(2) == "early" else "max_clock_tree_path")
         values = [table.at(**point) for group, table in found if group == kind]
@@ -119,7 +125,7 @@ def view_arcs(pins):
 
 def check_liberty(args):
     result = Result(f"liberty {args.corner}")
-    figure, pins = model_figures(args.liberty)
+    figure, pins = model_figures(args.liberty, args.pin_load)
     rows = []
     with open(args.flat, newline="", encoding="utf-8") as handle:
         for row in csv.DictReader(handle):
@@ -463,6 +469,8 @@ def main():
     part.add_argument("--tolerance-pct", type=float, default=0.5)
     part.add_argument("--derate-late", type=float, default=1.05)
     part.add_argument("--derate-early", type=float, default=0.95)
+    part.add_argument("--pin-load", action="store_true",
+                      help="read output arcs at the load plus the output pin's capacitance, as a timer does")
     part.add_argument("--table")
     part = parts.add_parser("lef", help="the abstract against the layout")
     part.add_argument("--lef", required=True)

@@ -47,6 +47,11 @@ CHECK_VIEWS_STAGES ?= $(FLOW)/synth/stages
 VIEW_CONDITIONS ?= 40/46.08 80/92.16 0/46.08 10/5
 VIEW_TOLERANCE_PS ?= 1.5
 VIEW_TOLERANCE_PCT ?= 0.5
+# With VIEW_PIN_LOAD=1 the views are corrected and checked with each output arc read at the load plus
+# the output pin's own capacitance, as a timer reads them. The released views were built and are
+# checked without it.
+VIEW_PIN_LOAD ?=
+VIEW_PIN_LOAD_OPTION = $(if $(VIEW_PIN_LOAD),--pin-load)
 
 .PHONY: check-views check-views-liberty check-views-lef check-views-netlist check-views-sdc
 
@@ -63,7 +68,7 @@ check-views-liberty:
 	done
 	@status=0; for corner in ss ff; do \
 	  $(PYTHON) scripts/check_views.py liberty --liberty $(CHECKED_VIEWS)/$(TOP)_$$corner.lib --flat $(CHECK_VIEWS)/flat_$$corner.csv \
-	    --corner $$corner --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT) \
+	    --corner $$corner --tolerance-ps $(VIEW_TOLERANCE_PS) --tolerance-pct $(VIEW_TOLERANCE_PCT) $(VIEW_PIN_LOAD_OPTION) \
 	    --table $(CHECK_VIEWS)/liberty_$$corner.rst > $(CHECK_VIEWS)/liberty_$$corner.txt || status=1; \
 	  grep -v "^PASS" $(CHECK_VIEWS)/liberty_$$corner.txt; \
 	done; exit $$status
