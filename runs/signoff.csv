@@ -14,6 +14,21 @@ pricing_engine,setup_slack_ns,0.018835
 pricing_engine,synth_cells,62119
 pricing_engine,timed_endpoints,53050
 pricing_engine,wire_length_um,472543
+pricing_engine_compact,bench_cycles_per_quote,11.419
+pricing_engine_compact,cell_area_um2,12025.3
+pricing_engine_compact,core_area_um2,25325.7
+pricing_engine_compact,die_area_um2,26027.9
+pricing_engine_compact,die_aspect,1.4
+pricing_engine_compact,excepted_endpoints,1442
+pricing_engine_compact,exceptions,8
+pricing_engine_compact,hold_slack_ns,0.001176
+pricing_engine_compact,max_delays_ns,0.97
+pricing_engine_compact,period_ns,0.97
+pricing_engine_compact,power_mw,45.8533
+pricing_engine_compact,setup_slack_ns,0.018618
+pricing_engine_compact,synth_cells,62092
+pricing_engine_compact,timed_endpoints,53542
+pricing_engine_compact,wire_length_um,509896
 pricing_engine_eco,bench_cycles_per_quote,11.419
 pricing_engine_eco,cell_area_um2,11573.2
 pricing_engine_eco,core_area_um2,32711.9

@@ -25,9 +25,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("view")
 parser.add_argument("--slew", type=float, default=40.0, help="ps")
 parser.add_argument("--load", type=float, default=46.08, help="fF")
+parser.add_argument("--pin-load", action="store_true", help="add each output pin's capacitance to the load")
 arguments = parser.parse_args()
 
-figure, pins = model_figures(arguments.view)
+figure, pins = model_figures(arguments.view, arguments.pin_load)
 keys = view_arcs(pins)
 if not keys:
     print(f"FAIL: {arguments.view} holds no timing arcs")
