@@ -229,7 +229,9 @@ fault below is answered in that plan.
        rail that was already the worse (1.46% against 1.20%).
      - high
      - The 2% target holds at the worst pad set over every allowed position,
-       12 pads a rail, which the sign-off's drop analysis is fed with.
+       12 pads a rail, which the sign-off's drop analysis is fed with. On
+       release 1.0's grid that set dropped 2.04% on VDD, so the M8 and M9
+       straps were widened to 1.96 um at the same pitch and phases.
      - ``ir`` with ``signoff/compact_pads.toml``; ``make compact-pad-drops``
        for the best set and half of the worst
    * - C3

@@ -402,6 +402,14 @@ with the port budgets of the 970 ps grade, on a die of 190.890 by 136.350 um.
 You integrate it from ``views/compact/``, which holds its LEF and its SS and
 FF Liberty, and from the other views of ``make compact-views``.
 
+A timer adds each output pin's capacitance in the Liberty view to the load
+that you set, and the derivative's views are corrected for that reading, so
+they match flat timing within 1.5 ps or 0.5%. The views of releases 1.0 to
+1.3 were corrected at the load alone, so a timer reads their output arcs up
+to 16.8 ps late at SS and 9.3 ps at FF. That is pessimistic for setup and
+optimistic for hold at the chip, so keep that much hold margin on their
+outputs.
+
 Pins
 ~~~~
 
@@ -413,9 +421,9 @@ west edge carries 229 pins, the east 130 and the south 101; ``clk`` enters at
 Position on the pad grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The supply pins are 17 M9 straps a rail, at the pitch and phases of release
-1.0 (VDD at 10.08 + 10.8 k um, VSS at 6.48 + 10.8 k um, k = 0 to 16), each from
-y = 1.071 to 135.279 um. The chip's pad grid is release 1.0's (VDD pads at
+The supply pins are 17 M9 straps a rail, 1.96 um wide, centred at the pitch
+and phases of release 1.0 (VDD at 10.08 + 10.8 k um, VSS at 6.48 + 10.8 k um,
+k = 0 to 16), each from y = 1.071 to 135.279 um. The chip's pad grid is release 1.0's (VDD pads at
 10.08 + 43.2 i and 9.68 + 38.7 j um, VSS pads 18.0 um east and 19.35 um north
 of them). Place the engine's origin at a multiple of 10.8 um in x from the
 origin of release 1.0's placement on that grid, at any height. Every pad over
@@ -441,39 +449,39 @@ analysis on the best set and on the half of the worst set.
 Port timing, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Port timing of the views (``scripts/view_ports.py``, 40 ps slew and 46.08 fF),
-against release 1.1's:
+Port timing of the views (``scripts/view_ports.py --pin-load``, 40 ps slew and
+46.08 fF), read as a timer reads them, against release 1.1's read the same way:
 
 =====================  ===================  ===================  ===================  ===================
 interface              release 1.1, SS      compact, SS          release 1.1, FF      compact, FF
 =====================  ===================  ===================  ===================  ===================
-request in             setup -47.8, hold    setup -35.2, hold    setup -52.9, hold    setup -54.4, hold
-                       148.7                162.4                106.5                120.4
-``req_ready`` out      613.4                675.0                316.1                353.8
-ticks in               setup -45.6, hold    setup -38.6, hold    setup -49.7, hold    setup -53.0, hold
-                       150.4                171.1                106.9                123.8
-``quote_ready`` in     setup 120.6, hold    setup 178.3, hold    setup 40.5, hold     setup 43.2, hold
-                       148.5                139.5                99.0                 111.4
-quote out              658.4                763.7                334.8                385.3
-ring in                setup -65.8, hold    setup 22.9, hold     setup -51.1, hold    setup -27.8, hold
-                       212.3                276.9                123.2                162.0
-ring out               664.1                840.6                336.4                420.2
-scan in                setup 51.3, hold     setup 103.9, hold    setup 0.1, hold      setup 12.5, hold
-                       211.4                241.6                124.7                152.5
+request in             setup -47.8, hold    setup -37.2, hold    setup -52.9, hold    setup -55.3, hold
+                       148.7                163.8                106.5                121.5
+``req_ready`` out      616.5                673.2                317.5                352.7
+ticks in               setup -45.6, hold    setup -39.0, hold    setup -49.7, hold    setup -53.9, hold
+                       150.4                184.5                106.9                129.6
+``quote_ready`` in     setup 120.6, hold    setup 107.2, hold    setup 40.5, hold     setup 21.7, hold
+                       148.5                120.1                99.0                 103.1
+quote out              660.6                783.4                335.7                394.6
+ring in                setup -65.8, hold    setup 7.6, hold      setup -51.1, hold    setup -35.9, hold
+                       212.3                274.0                123.2                159.6
+ring out               664.9                825.9                336.8                411.9
+scan in                setup 51.3, hold     setup 64.4, hold     setup 0.1, hold      setup -8.1, hold
+                       211.4                240.8                124.7                151.8
 =====================  ===================  ===================  ===================  ===================
 
 The outputs are the latest clock to output in ps. The derivative's clock tree
-is longer than release 1.1's: the ``clk`` port registers' mean arrival is
-292.4 ps at SS and 177.5 ps at FF by the flow's own extraction, and the
-``clk`` latency is 224.6 to 316.7 ps at SS and 131.3 to 197.3 ps at FF
-(``make compact-signoff-checks``). That moves the clock to output and the
-input hold by about as much. The FF view asks 152.5 ps of hold on the scan
-inputs, against 124.7 ps in release 1.1's, so your scan routing must give
-about 28 ps more. The derivative draws 45.9 mW at the workload at TT.
+is longer than release 1.1's: the sign-off's mean ``clk`` arrival at the
+registers is 291.7 ps at SS and 177.8 ps at FF, and the ``clk`` latency is
+227.5 to 313.6 ps at SS and 131.9 to 194.4 ps at FF (``make
+compact-signoff-checks``). That moves the clock to output and the input hold
+by about as much. The FF view asks 151.8 ps of hold on the scan inputs,
+against 124.7 ps in release 1.1's, so your scan routing must give about 27 ps
+more. The derivative draws 45.9 mW at the workload at TT.
 
 Spare cells
 ~~~~~~~~~~~
 
 The derivative holds 90 clusters of the spare cells of release 1.3, named and
 tied as in the 900 ps base, with 1,440 spare cells and 90 tie cells. Every
-cell lies within 14.7 um of a cluster.
+cell lies within 14.6 um of a cluster.

@@ -392,9 +392,17 @@ units by their connections.
 Power and feed
 ~~~~~~~~~~~~~~
 
-The grid is release 1.0's. The M9 straps keep the 10.8 um pitch and both
-phases (VDD at 10.08 + 10.8 k um, VSS at 6.48 + 10.8 k um), which gives 17
-straps a rail, and stay the supply pins.
+The grid is release 1.0's, except that the M8 and M9 straps are 1.96 um wide
+instead of 1.6 um. The M9 straps keep the 10.8 um pitch and both phases (VDD
+at 10.08 + 10.8 k um, VSS at 6.48 + 10.8 k um) as the centres of the straps,
+which gives 17 straps a rail, and stay the supply pins. The wider mesh is
+needed because the worst pad set leaves the bottom 45 um of the core without a
+pad. The benchmark macro, which draws 4.4 mW there, is then fed down the M9
+and M8 mesh from the lowest pad row, and on release 1.0's grid it dropped
+14.3 mV, over the 14.0 mV that 2% allows. The deck allows at most 2.0 um on
+M8 and M9, and the pair keeps 1.64 um between its straps, over the 1.0 um
+that wide straps need. The mesh carries no signals, and the layout was built
+again from the floorplan with it.
 
 The chip's pads keep release 1.0's grid: VDD pads at x = 10.08 + 43.2 i and
 y = 9.68 + 38.7 j um, VSS pads 18.0 um east and 19.35 um north of them, each a

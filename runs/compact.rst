@@ -70,6 +70,9 @@ from -134.5 to +26.9 ps).
 Clock tree, routing and recovery
 --------------------------------
 
+This section and the next two give the first layout, on release 1.0's grid.
+The layout that was signed off is described under Wider mesh.
+
 The port registers of ``clk`` came within 6.1 ps of their mean at SS. Decap
 took 4,974 cells, 1,108 um2 and about 20.5 pF, a quarter of the 4,432 um2 of
 free sites. Global routing overflowed no gcell edge.
@@ -127,11 +130,8 @@ down (``ir/VDD.voltage.csv``, lowest per 20 by 15 um tile):
   7.5   8.1   8.3   8.0   5.8   4.4   3.7   3.5   3.0   3.2
   7.9   9.2  14.3   9.0   6.3   5.3   4.6   4.1   2.7   2.6
 
-So most of the miss is the macro's local feed: its M4 supply pins reach the
-grid only through the 0.12 um M5 straps that cross it at a 5.4 um pitch. The
-grid is still release 1.0's. Denser M5 over the benchmark macro, or wider M8
-and M9 straps at the same pitch and phases, are the changes to try first; none
-has been run yet.
+The macro itself draws 4.4 mW, a tenth of the engine's power, at the bottom
+edge, 27 um below the lowest feed point.
 
 The clean run of the planted fault on the FF view failed because the views
 check misses on the derivative itself: three output arcs of
@@ -153,12 +153,126 @@ A first trial toward the drop, M5 straps 0.216 um wide in place of 0.12 um
 -1.3 ps at its floor, so it reached no final DEF and no drop figure. It does
 not count as one of the three attempts.
 
+Wider mesh
+----------
+
+To find where the 14.3 mV arise, the sign-off's own drop script for VDD (its
+``ir/VDD.tcl`` of that run) was run again by hand on the same layout, each
+time with the resistance of some layers changed. This was a diagnosis only,
+outside the project, and its figures are the macro terminal's drop:
+
+====================================  ===========
+layers changed                        drop, mV
+====================================  ===========
+none (as signed off)                  14.27
+M7, M8 and M9 at zero                 4.77
+M5 at zero                            6.83
+M6 at zero                            7.79
+M4 at zero                            12.63
+V4, V5 or V6 at zero                  13.65 to 13.92
+M5 as if 0.216 um wide                13.52
+M8 as if 2.4 um wide                  13.29
+M9 as if 2.4 um wide                  12.96
+M8 and M9 as if 2.0 um wide           13.00
+====================================  ===========
+
+A layer at zero resistance also conducts along its whole length, so those rows
+overstate what a local change can do. The scaled rows show that the mesh, not
+the macro's own M4 and M5 feed, carries most of the drop: about 9.5 of the
+14.3 mV arise on the way from the pads down the M9 and M8 straps. Wider M5
+straps change signal routing, and the trial above lost hold, so the first
+attempt widens only M8 and M9, which carry no signals. The deck allows 2.0 um
+on both (``M8.W.5``, ``M9.W.5``), so the straps became 1.96 um wide, with
+1.64 um between the two rails' straps and the centres, and so the pins'
+phases, unchanged (``PDN_MESH_WIDTH``; the pad-set script found the same worst
+set).
+
+The layout was built again from the floorplan on 8 threads. Placement and the
+clock tree's input were unchanged, but the repairs came out differently:
+
+=========================  ==============  ===========  ================
+step                       SS setup WNS    FF hold WNS  shift FF hold
+=========================  ==============  ===========  ================
+clock tree, repaired       +7.1 ps         +9.1 ps      +9.1 ps
+global route               -46.2 ps        -4.4 ps      -4.4 ps
+repair on global routes    +12.9 ps        +14.8 ps     +1.3 ps
+detailed route, extracted  +19.8 ps        +5.2 ps      +2.2 ps
+leakage recovery           +14.8 ps        +5.2 ps      +4.9 ps
+=========================  ==============  ===========  ================
+
+The drop analysis (``signoff run --only ir``) then gave 1.79% (12.5 mV) on
+VDD and 1.48% (10.4 mV) on VSS, both at the benchmark macro, so the first
+attempt closed the drop. More cuts in the wider V7 and V8 arrays helped
+beyond the 13.0 mV that the scaled resistance foretold. Global routing
+overflowed no gcell edge, the router left no violation, and DRC passed with
+the wider straps. The routed wire is 509,896 um. Leakage recovery took the TT
+leakage from 96.66 to 52.18 uW, with SLVT 4.7%, LVT 11.8% and RVT 83.6% of
+79,601 cells. The spare census gives 1,440 spare and 90 tie cells in 90
+clusters, every cell within 14.6 um of a cluster, and decap took 4,981 cells
+(1,108.7 um2, 20.5 pF).
+
+A second trial on 7 threads, with both the wider mesh and 0.216 um M5 straps
+(``build/compact_b``), reached +14.5 ps of setup at SS and +7.2 ps of shift
+hold at FF after leakage recovery. It was not taken further, because the first
+attempt needs no signal layer changed.
+
+Views read as a timer reads them
+--------------------------------
+
+The timer that reads the FF view adds each output pin's own capacitance,
+6.32 fF on ``quote_data[112]``, to the external load, and the view's tables
+start at that capacitance. The view correction and the views check read the
+tables at the external load alone. So the correction moved every output arc by
+the table's slope times that capacitance, the check agreed with it, and the
+three arcs at 5 fF fell outside the table, where the check failed by up to
+0.11 ps. Read as a timer reads it, the view put ``quote_data[112]`` 7.9 ps late
+(the view in a one-instance wrapper in the static timer, at 10 ps and 5 fF,
+gave 306.4 ps for the late rise, where the check read 295.6 ps from the table). With ``VIEW_PIN_LOAD=1``, which the
+derivative sets, both read the tables at the load plus the pin capacitance.
+The correction then moves no arc by more than 0.56 ps, and the check passed
+289 of 289 arcs at SS and at FF on the rebuilt views. The old FF view, checked
+with the option, fails 38 arcs, by up to 7.9 ps. The released views of
+release 1.0, the ECO, the 900 ps base and its metal ECO keep the old reading,
+and checked with the option they are up to 16.8 ps late at SS and 9.3 ps at
+FF on their output arcs.
+
+Second sign-off
+---------------
+
+The full sign-off of the rebuilt layout (``make compact-signoff-command
+SIGNOFF_ARGS=--record``, 19 minutes) passed every check of the layout. It
+still gave SIGNOFF FAIL, because it read the open items from before the
+attempt, and ``ir``, ``faults`` and ``record`` each found nothing failing under
+its row, and because ``rebuilt`` compared the committed views before the
+rebuilt ones were copied in:
+
+::
+
+  FAIL  ir           2 of 3 items passed, 996 s
+          pass drop/VDD: 1.7879 % (at most 2), 12.5 mV at u_bench.u_sram.u_macro (49.454, 11.88)
+          pass drop/VSS: 1.4789 % (at most 2), 10.4 mV at u_bench.u_sram.u_macro (49.454, 12.264)
+          fail pending/drop/VDD: nothing fails under the pending row pricing_engine_compact:ir:drop/VDD: remove the row
+  figures: bench_cycles_per_quote=11.419 synth_cells=62092 die_area_um2=26028 core_area_um2=25326
+    cell_area_um2=12025 wire_length_um=5.099e+05 power_mw=45.853 period_ns=0.97 setup_slack_ns=0.018618
+    hold_slack_ns=0.001176 timed_endpoints=53542 exceptions=8 excepted_endpoints=1442 max_delays_ns=0.97
+    die_aspect=1.4
+
+The rows were removed, the views committed, and the figures recorded in
+``runs/signoff.csv``. The worst hold is +1.2 ps at FF in the shift mode, from
+``scan_in[0]`` into ``u_reset_ring.stage1``, where the flow's own extraction
+after leakage recovery read +4.9 ps; at TT the same path has +3.5 ps. So the
+sign-off's extraction leaves 3.7 ps less than the stage's estimate on this
+path. On the first layout the same path read +4.1 ps in the stage and +4.3 ps
+at sign-off, so the step is not a fixed offset. The plan's port hold margin is therefore the
+sign-off's figure, and the integration notes ask the chip for the hold that
+the FF view states.
+
 Against release 1.1
 -------------------
 
 Release 1.1 has the same clock and nearly the same function (it lacks
 release 1.3's counter 2). Its figures are from its release run, the
-derivative's from the development sign-off above.
+derivative's from the second sign-off above.
 
 ===============================  ====================  ====================
 figure                           release 1.1 (ECO)     compact
@@ -166,34 +280,95 @@ figure                           release 1.1 (ECO)     compact
 die area                         33,509 um2            26,028 um2
 core area                        32,712 um2            25,326 um2
 utilization, floorplan           54% (plan)            69.9%
-utilization, sign-off            58.0%                 76.7%
-cell area, sign-off              11,573 um2            12,043 um2
+utilization, sign-off            58.0%                 77.1%
+cell area, sign-off              11,573 um2            12,025 um2
 synthesized cells                63,087                62,092
-placed cells (census)            76,687                79,437, with 1,530
+placed cells (census)            76,687                79,601, with 1,530
                                                        spare and tie cells
-routed wire                      477,070 um            507,312 um
+routed wire                      477,070 um            509,896 um
 overflow                         4 edges (ECO routes)  0
-setup, SS                        +18.8 ps              +19.6 ps
-hold, worst                      +2.8 ps               +4.3 ps
+setup, SS                        +18.8 ps              +18.6 ps
+hold, worst                      +2.8 ps               +1.2 ps
 power at the workload            44.7 mW               45.9 mW
-TT leakage after recovery        49.22 uW (release     53.18 uW
+TT leakage after recovery        49.22 uW (release     52.18 uW
                                  1.0)
-Vt, SLVT / LVT / RVT             4.6 / 11.4 / 84.0%    4.8 / 9.3 / 85.9%
-drop, VDD / VSS                  1.20 / 1.46% (20      2.04 / 1.64% (12
+Vt, SLVT / LVT / RVT             4.6 / 11.4 / 84.0%    4.7 / 11.8 / 83.6%
+drop, VDD / VSS                  1.20 / 1.46% (20      1.79 / 1.48% (12
                                  pads a rail)          pads, worst set)
 ===============================  ====================  ====================
 
 The layout pictures are ``runs/layout.png`` for release 1.0, under the ECO,
 and ``runs/compact_layout.png`` for the derivative.
 
+Routed wire
+-----------
+
+The first routed layout (507,312 um) was compared with release 1.0's
+(472,543 um) net by net. Each net was put in one class, in this order: clock,
+spare cell, hold buffer, repair buffer, scan and the rest. Wire is the centre
+line of each net's routes, read from both databases by a script of the router:
+
+=============  ================  ==================  ==========
+class          release 1.0, um   compact, um         change, um
+=============  ================  ==================  ==========
+clock          31,850            38,544              +6,693
+spare cells    0                 3,843               +3,843
+hold buffers   46,100            68,673              +22,573
+repair         142,896           155,625             +12,729
+scan           52,779            50,578              -2,201
+the rest       198,919           190,050             -8,869
+=============  ================  ==================  ==========
+
+The ordinary nets got shorter on the smaller die, by 3% a net, but the
+derivative needed 1,700 more hold buffers (9,092 against 7,392) and 427 more
+repair buffers, and its hold nets are 28% longer on average, much of it on M6.
+The derivative also has 361 more clock buffers, and its 180 spare flops are
+clock and scan sinks. Why more hold, repair and clock buffers were needed was
+not traced path by path.
+
+Scan input hold of the 900 ps base
+----------------------------------
+
+The issue of the 900 ps base was read from the sign-off runs of release 1.2's
+layout (``build/signoff_fast_record``) and of the base with spares
+(``build/signoff_fast``), with the shift mode's FF paths timed again from
+their databases and parasitics. The two figures that were compared, +9.4 and
++4.5 ps, are the worst shift hold of each layout, and they are on different
+paths. The path from ``scan_in[0]`` into ``u_ring.stage_word[9]`` has +15.0 ps
+on release 1.2's layout and +4.5 ps on the base, so it lost 10.5 ps:
+
+==========================================  ===========  ===========
+term, ps                                    release 1.2  base
+==========================================  ===========  ===========
+launch reference, clock arrival             160.7        147.0
+port buffer ``input5680`` (BUFx2)           18.7         15.5
+its net to the hold buffers (36 um)         3.7 (M2)     1.6 (M4)
+first hold buffer                           22.0 (x4)    14.0 (x2)
+second hold buffer and wires                16.8         16.1
+capture, ``ring_clk`` at the flop           192.1        174.8
+slack                                       +15.0        +4.5
+==========================================  ===========  ===========
+
+Both clock trees came out shorter on the base, and the two clock terms
+together moved 3.6 ps in favour of hold. The loss is in the data path. On
+release 1.2's layout the net from the port buffer ran on M2 with 6.2 fF, and
+its first hold buffer was sized up to BUFx4 after the clock tree. On the base
+the net ran on M4 with 3.0 fF and that buffer stayed BUFx2. Both layouts were
+repaired to 15.0 ps of hold on the estimated global routes, and extraction then
+took the base down to 4.8 ps, because the repair cannot see which layer the
+detailed router will choose. The compact derivative's thinnest shift path is
+the same kind, from ``scan_in[0]`` into ``u_reset_ring.stage1``.
+
 Not done
 --------
 
-- The drop at the worst pad set misses 2% on VDD, and the faults and
-  record checks fail, as above; they stand in ``signoff/pending``.
-- With every other pad of the worst set (6 a rail) the drop is 2.47% on VDD
-  and 2.07% on VSS, both at the benchmark macro; this half feed is an
-  analysis of margin, not a permitted feed.
-- The routed wire grew, and the cause has not been read from the layout.
-- The record does not yet say why the 900 ps base's ``scan_in[0]`` hold fell
-  by 5 ps against release 1.2's layout; that path was not traced.
+- With every other pad of the worst set (6 a rail) the drop was 2.47% on VDD
+  and 2.07% on VSS on the first layout; this half feed is an analysis of
+  margin, not a permitted feed.
+- Why the derivative needed more hold, repair and clock buffers than release
+  1.0 was not traced path by path.
+- The worst hold, +1.2 ps at FF in the shift mode on ``scan_in[0]``, is
+  thinner than the stage's estimate of +4.9 ps, and no repair was aimed at it.
+- The released views keep reading their output arcs at the external load
+  alone, and are up to 16.8 ps late at SS and 9.3 ps at FF as a timer reads
+  them.

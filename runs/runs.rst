@@ -24,8 +24,8 @@ timed, and its sign-off row gives its timing.
 
 The compact derivative of release 1.4 is the 970 ps engine with the newest
 function on a die of 26,028 um2, in the record Compact derivative. Its rows
-start with "compact". Its development sign-off failed on the VDD drop at the
-worst pad set, and release 1.4 has not been released.
+start with "compact". Its first development sign-off failed on the VDD drop
+at the worst pad set, and the layout with the wider M8 and M9 mesh met it.
 
 Release 1.1 adds status counter 9 as an ECO on the release 1.0 database, in
 the record Release 1.1 ECO. Its rows give the ECO stage's own extraction, and
@@ -115,6 +115,14 @@ compact, global route and repair      global route  +11.3      0         +1.2   
 compact, routed and recovered         leakage       +14.6      0         +4.1        0         0 router    not read
 compact, development sign-off         sign-off      +19.6      0         +4.3        0         0           12,043
 (VDD drop 2.04%, open)
+compact, wider mesh, clock tree       clock tree    +7.1       0         +9.1        not run   not run     not read
+(Compact derivative, Wider mesh)
+compact, wider mesh, global route     global route  +12.9      0         +1.3        0         not run     not read
+and repair
+compact, wider mesh, routed and       leakage       +14.8      0         +4.9        0         0 router    not read
+recovered
+compact, wider mesh, sign-off with    sign-off      +18.6      0         +1.2        0         0           12,025
+record (VDD drop 1.79%)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

@@ -19,41 +19,37 @@ and 900 ps.
 newest function (counters 9 and 2 of releases 1.1 and 1.3) on a die of
 190.890 by 136.350 um (26,028 um2, 77.7% of release 1.0's), sized for 70%
 starting utilization from its first synthesis ([Compact derivative](runs/compact.rst)).
-Its first routed layout met timing and the floorplan targets, but the full
-sign-off of the development build at commit `8301d4f` gave **SIGNOFF FAIL**
-with 28 checks passed and three failed, each listed in `signoff/pending`:
+Its first layout, on release 1.0's grid, missed the 2% drop on VDD at the
+worst of the chip's pad sets (2.04%). The M8 and M9 straps were then widened
+to 1.96 um at the same pitch and phases, and the rebuilt layout met it (1.79%
+on VDD, 1.48% on VSS). The full sign-off of that development build passed
+every check of the layout. It still read SIGNOFF FAIL, because it compared
+against the open items and views from before the rebuild; those were then
+closed and the views committed, and a run of `rebuilt`, `record`, `faults`
+and `ir` alone followed. The release run of release 1.4, with all five
+configurations, has not been made yet.
 
-- `ir`: the VDD drop is 2.04% (14.3 mV) at the worst of the chip's pad sets,
-  12 pads a rail, against the 2% limit; VSS is 1.64%. The grid is still
-  release 1.0's, and no change to it has been tried.
-- `faults`: the clean run of one planted fault fails, because the views
-  check itself misses on the derivative's FF view (three output arcs of
-  `quote_data[112]` by up to 0.11 ps over the tolerance).
-- `record`: the derivative has no recorded sign-off run yet.
-
-The own checks on the derivative passed except that views check: reset X
-check 30, scan shift 99, layout measurements 6, LEF 14, constraints 15, SS
-timing 289 and FF timing 286 of 289, netlist proved equal. The release run of
-release 1.4, with all five configurations, has not been made. Releases 1.0
-to 1.3 are unchanged. `make signoff` builds all five configurations and runs
-their sign-offs and own checks; until the items above are closed, the compact
-derivative's stops it with SIGNOFF FAIL. CI now also runs the derivative's lock, description and
-testbench, and its flow through placement with the floorplan check,
-equivalence and the early sign-off; a clean clone of `35ff31c` passed `.ci/run`
-with an empty HOME in 574 s, with other runs beside it on the machine.
+The derivative's views are corrected and checked with each output arc read at
+the load plus the output pin's own capacitance, which is how a timer reads
+them (`VIEW_PIN_LOAD=1`). The released views of releases 1.0 to 1.3 were built
+and checked at the load alone, and are left as released. Read as a timer
+reads them, their output arcs are up to 16.8 ps late at SS and 9.3 ps at FF,
+which is pessimistic for setup and optimistic for hold at the chip.
 
 | target, compact derivative | limit | measured, development sign-off |
 |---|---|---|
-| main clock, SS, 5% OCV | 970 ps, setup slack >= 0 | +19.6 ps |
-| hold, SS, TT and FF | slack >= 0 | +4.3 ps |
+| main clock, SS, 5% OCV | 970 ps, setup slack >= 0 | +18.6 ps |
+| hold, SS, TT and FF | slack >= 0 | +1.2 ps (FF, shift mode, `scan_in[0]`) |
 | outline | die at most 26,300 um2, aspect 1.39 to 1.41 | 26,028 um2, 1.400 |
-| utilization | 70% +- 1% at the floorplan | 69.9%; 76.7% at sign-off |
-| static IR drop, worst pad set | 2% per rail | **2.04% (VDD, open)**, 1.64% (VSS) |
-| cells | | 62,092 synthesized, 79,437 placed with 1,440 spare and 90 tie cells, 4,974 decap |
+| utilization | 70% +- 1% at the floorplan | 69.9%; 77.1% at sign-off |
+| static IR drop, worst pad set | 2% per rail | 1.79% (VDD), 1.48% (VSS) |
+| cells | | 62,092 synthesized, 79,601 placed with 1,440 spare and 90 tie cells, 4,981 decap |
 | scan | 16 chains balanced within one flop | 814 to 815 flops |
-| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 4.8%, LVT 9.3%, RVT 85.9% |
+| Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 4.7%, LVT 11.8%, RVT 83.6% |
+| clock latency and skew | | `clk` 227.5 to 313.6 ps at SS, 131.9 to 194.4 ps at FF |
 | power at the workload | | 45.9 mW |
-| routed wire, overflow | | 507,312 um, 0 gcell edges |
+| routed wire, overflow | | 509,896 um, 0 gcell edges |
+| hand-off views | equal to flat timing within 1.5 ps or 0.5% | SS and FF 289 of 289, LEF 14, constraints 15, netlist proved equal |
 
 **Release 1.3** is commit `438e0a6`. It makes the 900 ps grade a base with
 spare cells and decap, and changes the grade's status counter 2 by a
@@ -141,6 +137,13 @@ What is open or estimated:
   must give the hold that the integration notes state. On the 900 ps base and
   its metal ECO the worst hold is +4.5 and +4.7 ps at FF in the shift mode,
   from `scan_in[0]` into the ring domain's first chain flop.
+- The compact derivative's worst hold is +1.2 ps at FF in the shift mode, from
+  `scan_in[0]` into the ring domain's first chain flop, where the flow's own
+  extraction read +4.9 ps. No repair was aimed at it.
+- The released views' output arcs are read at the external load alone, as
+  above, and are up to 16.8 ps late at SS and 9.3 ps at FF as a timer reads
+  them. Only the compact derivative's views are corrected the way a timer
+  reads them.
 - Four mutants survive, each argued in the [verification notes](doc/verification.rst)
   to be invisible at the ports.
 - Four of the ECO's new flops sit 58 to 76 um from their scan chain neighbours,
