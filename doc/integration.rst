@@ -436,11 +436,16 @@ depending on the position:
 =========================  ==============  ==============
 feed                       VDD drop        VSS drop
 =========================  ==============  ==============
-worst set, 12 pads a rail  2.04%, 14.3 mV  1.64%, 11.5 mV
-best set, 20 pads a rail   1.29%, 9.0 mV   1.17%, 8.2 mV
-every other pad of the     2.47%, 17.3 mV  2.07%, 14.5 mV
+worst set, 12 pads a rail  1.79%, 12.5 mV  1.48%, 10.4 mV
+best set, 20 pads a rail   1.29%, 9.1 mV   1.05%, 7.4 mV
+every other pad of the     2.11%, 14.8 mV  1.83%, 12.8 mV
 worst set, 6 a rail
 =========================  ==============  ==============
+
+The worst points of the worst set and of its half are the benchmark macro's
+supply terminals, and that of the best set an SRAM clock buffer in the middle
+of the die. Every other pad of the worst set is not a permitted feed: it
+misses 2% on VDD.
 
 The worst set is the sign-off's feed. ``make compact-pads`` lists the sets and
 writes the pad positions of each, and ``make compact-pad-drops`` runs the drop

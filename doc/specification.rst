@@ -447,9 +447,12 @@ Port hold
 The hold at FF on the scan inputs is thin in every base, because the shift
 paths from ``scan_in`` reach the first flop of a chain through a few buffers
 only, and the flow's hold repair on the global routes aims at a margin of
-15 ps. After detailed routing the stage's own extraction gave the derivative
-+1.1 ps in shift mode at FF before leakage recovery and +4.1 ps after it, so
-that margin is mostly spent by detailed routing, which the repair cannot
-see. The margin that the derivative plans at the ports is the one that the
-sign-off's extraction leaves; its record gives the stage's figure beside the
-sign-off's.
+15 ps. On the signed-off layout that repair reached only +1.3 ps in shift
+mode at FF on the path from ``scan_in[0]`` into ``u_reset_ring.stage1``. The
+stage's own extraction then gave +2.2 ps after detailed routing and +4.9 ps
+after leakage recovery, and the sign-off's extraction +1.2 ps, 3.7 ps less. On
+the first layout the same path read +4.1 ps in the stage and +4.3 ps at
+sign-off. The step from the stage's estimate to the sign-off's is therefore
+not a fixed offset, and the derivative's port hold margin is the sign-off's
+figure, +1.2 ps. The FF view states the hold that the chip's scan routing must
+give at the scan inputs.

@@ -202,7 +202,9 @@ leakage recovery           +14.8 ps        +5.2 ps      +4.9 ps
 
 The drop analysis (``signoff run --only ir``) then gave 1.79% (12.5 mV) on
 VDD and 1.48% (10.4 mV) on VSS, both at the benchmark macro, so the first
-attempt closed the drop. More cuts in the wider V7 and V8 arrays helped
+attempt closed the drop. ``make compact-pad-drops`` on the same layout gave
+1.29% (9.1 mV) on VDD and 1.05% (7.4 mV) on VSS with the best set, and 2.11%
+(14.8 mV) and 1.83% (12.8 mV) with every other pad of the worst set. More cuts in the wider V7 and V8 arrays helped
 beyond the 13.0 mV that the scaled resistance foretold. Global routing
 overflowed no gcell edge, the router left no violation, and DRC passed with
 the wider straps. The routed wire is 509,896 um. Leakage recovery took the TT
@@ -258,7 +260,9 @@ rebuilt ones were copied in:
     die_aspect=1.4
 
 The rows were removed, the views committed, and the figures recorded in
-``runs/signoff.csv``. The worst hold is +1.2 ps at FF in the shift mode, from
+``runs/signoff.csv``. A run of ``rebuilt``, ``ir``, ``faults`` and ``record``
+alone then passed the first three (``faults`` 12 of 12); ``record`` gives no
+verdict under ``--only``, since those checks give none of its figures. The worst hold is +1.2 ps at FF in the shift mode, from
 ``scan_in[0]`` into ``u_reset_ring.stage1``, where the flow's own extraction
 after leakage recovery read +4.9 ps; at TT the same path has +3.5 ps. So the
 sign-off's extraction leaves 3.7 ps less than the stage's estimate on this
@@ -362,8 +366,8 @@ the same kind, from ``scan_in[0]`` into ``u_reset_ring.stage1``.
 Not done
 --------
 
-- With every other pad of the worst set (6 a rail) the drop was 2.47% on VDD
-  and 2.07% on VSS on the first layout; this half feed is an analysis of
+- With every other pad of the worst set (6 a rail) the drop is 2.11% on VDD
+  and 1.83% on VSS on the signed-off layout; this half feed is an analysis of
   margin, not a permitted feed.
 - Why the derivative needed more hold, repair and clock buffers than release
   1.0 was not traced path by path.

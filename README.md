@@ -25,9 +25,9 @@ to 1.96 um at the same pitch and phases, and the rebuilt layout met it (1.79%
 on VDD, 1.48% on VSS). The full sign-off of that development build passed
 every check of the layout. It still read SIGNOFF FAIL, because it compared
 against the open items and views from before the rebuild; those were then
-closed and the views committed, and a run of `rebuilt`, `record`, `faults`
-and `ir` alone followed. The release run of release 1.4, with all five
-configurations, has not been made yet.
+closed and the views committed, and a run of `rebuilt`, `faults` and `ir`
+alone passed them (`faults` 12 of 12). The release run of release 1.4, with
+all five configurations, has not been made yet.
 
 The derivative's views are corrected and checked with each output arc read at
 the load plus the output pin's own capacitance, which is how a timer reads
