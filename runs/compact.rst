@@ -4,8 +4,9 @@ Compact derivative
 The compact derivative is the engine's function of release 1.3 (counters 9
 and 2 included) at 970 ps on an outline sized for 70% starting utilization.
 Every figure here comes from the development build in ``build/compact`` at
-the commit that records it, on 8 threads. The release run of release 1.4 has
-not been made.
+the commit that records it, on 8 threads. The release run of release 1.4
+rebuilt the signed-off layout exactly (equal route and final DEFs, netlist and
+views), so its figures are those of the second sign-off below.
 
 Outline and floorplan
 ---------------------

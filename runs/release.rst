@@ -1,6 +1,54 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``6ec0e8d``. It adds the compact derivative (run record
+Compact derivative) to the four configurations of release 1.3. Its release
+run built all five from a clean clone of that commit with an empty
+``build/``, and signed off each with the own checks after it::
+
+    make signoff SIGNOFF_ARGS=--release
+
+It ran on 8 threads and exited with 0 after 11,935 s (199 minutes), alone on the machine except for
+the drop runs of the compact derivative's pad sets in the development build
+during its first 20 minutes. The clone stood where
+the locked limits are not beside it, so ``lock`` had nothing to compare for
+release 1.0 and the ECO, and read not applicable. The lock folder was linked
+beside the clone while the ECO was being signed off, so the last three
+configurations judged ``lock`` in the run, and ``signoff run --only lock`` on
+the same clone then passed it for release 1.0 (3 items) and the ECO (2).
+Release 1.0 and the ECO were rebuilt byte for byte: their route and final
+DEFs, final netlists and views equal those of release 1.2's release run. The
+900 ps base, its metal ECO and the compact derivative came out as their
+development builds, with equal final DEFs, netlists and views, so every
+figure of theirs equals the run records'.
+
+===========================  ===================  ===================  ===================  ===================  ===================
+figure                       release 1.0          release 1.1 (ECO)    900 ps base          900 ps metal ECO     compact
+===========================  ===================  ===================  ===================  ===================  ===================
+verdict                      SIGNOFF PASS, 30     SIGNOFF PASS, 31     SIGNOFF PASS, 32     SIGNOFF PASS, 32     SIGNOFF PASS, 31
+                             passed               passed               passed               passed               passed
+not applicable               lock, frozen,        lock, antenna,       antenna, levels      antenna, levels      frozen, antenna,
+                             antenna, levels      levels                                                         levels
+setup, SS                    +18.8 ps             +18.8 ps             +15.9 ps             +15.9 ps             +18.6 ps
+hold, FF / TT / SS           +2.8 / +7.6 /        +2.8 / +7.7 /        +4.5 / +12.5 /       +4.7 / +12.5 /       +1.2 / +3.5 /
+                             +13.3 ps             +14.1 ps             +28.5 ps             +28.5 ps             +14.2 ps
+IR drop, VDD / VSS           1.20% / 1.46%        1.20% / 1.46%        1.29% / 1.38%        1.29% / 1.38%        1.79% / 1.48%
+power at the workload        44.8 mW              44.7 mW              48.7 mW              48.6 mW              45.9 mW
+synthesized cells            62,119               63,087               59,392               59,702               62,092
+planted faults               11 of 11             11 of 11             12 of 12             8 of 8               13 of 13
+own checks                   reset 30, scan 99,   the same             the same             the same             the same
+                             measure 6, views
+                             289, 289, 14, 15,
+                             netlist equal
+===========================  ===================  ===================  ===================  ===================  ===================
+
+The compact derivative's drop is judged at the worst pad set of its allowed
+positions, 12 pads a rail; the other configurations' at the chip's feed of
+20 bumps a rail.
+
 Release 1.3
 -----------
 

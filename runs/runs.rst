@@ -123,6 +123,8 @@ compact, wider mesh, routed and       leakage       +14.8      0         +4.9   
 recovered
 compact, wider mesh, sign-off with    sign-off      +18.6      0         +1.2        0         0           12,025
 record (VDD drop 1.79%)
+release 1.4, PASS for all five        sign-off      +18.6      0         +1.2        0         0           12,025
+(Releases), compact's row
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

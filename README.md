@@ -14,20 +14,36 @@ and 900 ps.
 
 ## Status
 
-**Release 1.4 is not released yet.** Its compact derivative,
-`signoff/pricing_engine_compact.toml`, is the same engine at 970 ps with the
+**Release 1.4** is commit `6ec0e8d`. It adds a compact derivative,
+`signoff/pricing_engine_compact.toml`: the same engine at 970 ps with the
 newest function (counters 9 and 2 of releases 1.1 and 1.3) on a die of
 190.890 by 136.350 um (26,028 um2, 77.7% of release 1.0's), sized for 70%
 starting utilization from its first synthesis ([Compact derivative](runs/compact.rst)).
 Its first layout, on release 1.0's grid, missed the 2% drop on VDD at the
-worst of the chip's pad sets (2.04%). The M8 and M9 straps were then widened
-to 1.96 um at the same pitch and phases, and the rebuilt layout met it (1.79%
-on VDD, 1.48% on VSS). The full sign-off of that development build passed
-every check of the layout. It still read SIGNOFF FAIL, because it compared
-against the open items and views from before the rebuild; those were then
-closed and the views committed, and a run of `rebuilt`, `faults` and `ir`
-alone passed them (`faults` 12 of 12). The release run of release 1.4, with
-all five configurations, has not been made yet.
+worst of the chip's pad sets (2.04%). With the M8 and M9 straps widened to
+1.96 um at the same pitch and phases, the rebuilt layout met it. The release
+run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of that commit
+with an empty `build/`, built all five configurations and signed them off in
+199 minutes on 8 threads (run record [Releases](runs/release.rst)):
+
+| configuration | verdict | judged beside the checks of every layout |
+|---|---|---|
+| release 1.0, `signoff/pricing_engine.toml` | SIGNOFF PASS, 30 passed | `goals`, `rebuilt`, `faults` 11 of 11, `record`; `lock` passed in a run of its own |
+| release 1.1 ECO, `signoff/pricing_engine_eco.toml` | SIGNOFF PASS, 31 passed | `frozen`, `goals`, `rebuilt`, `faults` 11 of 11, `record`; `lock` passed in a run of its own |
+| 900 ps base, `signoff/pricing_engine_fast.toml` | SIGNOFF PASS, 32 passed | `frozen` (release 1.0's pins, pin order and outline), `goals`, `rebuilt`, `faults` 12 of 12, `record` |
+| 900 ps metal ECO, `signoff/pricing_engine_fast_metal.toml` | SIGNOFF PASS, 32 passed | `frozen` (base layers, pins, pin order, outline and the layers V3 to M9 of the base), `goals`, `rebuilt`, `faults` 8 of 8, `record` |
+| compact derivative, `signoff/pricing_engine_compact.toml` | SIGNOFF PASS, 31 passed | `goals` (outline and cycles a quote), `rebuilt` (`views/compact/`), `faults` 13 of 13, `record` |
+
+`antenna` and `levels` are not applicable to any of them, and `frozen` not to
+release 1.0 or the compact derivative. The release clone had no locked limits
+beside it at first, so `lock` read not applicable for release 1.0 and the ECO;
+the other three judged it in the run, and a run of `lock` alone on the same
+clone passed it for the first two. The own checks passed on all five layouts:
+reset X check 30, scan shift 99, layout measurements 6, and the views check
+(SS and FF timing 289 each, LEF 14, constraints 15, netlist proved equal).
+Release 1.0 and the ECO came out byte for byte as in release 1.2, and the 900
+ps base, its metal ECO and the compact derivative as in their development
+builds. The commits after `6ec0e8d` change only documents and records.
 
 The derivative's views are corrected and checked with each output arc read at
 the load plus the output pin's own capacitance, which is how a timer reads
@@ -36,13 +52,14 @@ and checked at the load alone, and are left as released. Read as a timer
 reads them, their output arcs are up to 16.8 ps late at SS and 9.3 ps at FF,
 which is pessimistic for setup and optimistic for hold at the chip.
 
-| target, compact derivative | limit | measured, development sign-off |
+| target, compact derivative | limit | measured, release run |
 |---|---|---|
 | main clock, SS, 5% OCV | 970 ps, setup slack >= 0 | +18.6 ps |
-| hold, SS, TT and FF | slack >= 0 | +1.2 ps (FF, shift mode, `scan_in[0]`) |
+| hold, SS, TT and FF | slack >= 0 | +1.2 ps (FF, shift mode, `scan_in[0]`), +3.5 ps (TT), +14.2 ps (SS) |
 | outline | die at most 26,300 um2, aspect 1.39 to 1.41 | 26,028 um2, 1.400 |
 | utilization | 70% +- 1% at the floorplan | 69.9%; 77.1% at sign-off |
 | static IR drop, worst pad set | 2% per rail | 1.79% (VDD), 1.48% (VSS) |
+| throughput, twenty-coupon requests | <= 12 cycles a quote | 11.419 |
 | cells | | 62,092 synthesized, 79,601 placed with 1,440 spare and 90 tie cells, 4,981 decap |
 | scan | 16 chains balanced within one flop | 814 to 815 flops |
 | Vt mix | SLVT <= 35%, RVT >= 30% | SLVT 4.7%, LVT 11.8%, RVT 83.6% |
@@ -51,7 +68,11 @@ which is pessimistic for setup and optimistic for hold at the chip.
 | routed wire, overflow | | 509,896 um, 0 gcell edges |
 | hand-off views | equal to flat timing within 1.5 ps or 0.5% | SS and FF 289 of 289, LEF 14, constraints 15, netlist proved equal |
 
-**Release 1.3** is commit `438e0a6`. It makes the 900 ps grade a base with
+You integrate the derivative from `views/compact/` with the integration
+notes' section Compact derivative, which gives its pins, its allowed positions
+on the chip's pad grid and the drop at each pad set.
+
+Release 1.3 is commit `438e0a6`. It makes the 900 ps grade a base with
 spare cells and decap, and changes the grade's status counter 2 by a
 metal-only ECO on that base ([Spare cells and decap](runs/spare_base.rst),
 [Metal ECO of counter 2](runs/metal_eco.rst)). Counter 2 of the 900 ps grade
