@@ -49,6 +49,13 @@ The compact derivative's drop is judged at the worst pad set of its allowed
 positions, 12 pads a rail; the other configurations' at the chip's feed of
 20 bumps a rail.
 
+A clean clone of commit ``3360d0c``, which differs from ``6ec0e8d`` only in
+documents, ran ``.ci/run`` with an empty ``HOME`` and nothing else running,
+and exited with 0 after 418 s. It adds the compact derivative's ``lock``,
+``design`` and ``bench``, and its flow through placement with the floorplan
+check, equivalence and the early sign-off, to the parts of release 1.3's CI,
+side by side.
+
 Release 1.3
 -----------
 

@@ -44,6 +44,11 @@ reset X check 30, scan shift 99, layout measurements 6, and the views check
 Release 1.0 and the ECO came out byte for byte as in release 1.2, and the 900
 ps base, its metal ECO and the compact derivative as in their development
 builds. The commits after `6ec0e8d` change only documents and records.
+CI now also runs the derivative's lock, description and testbench, and its
+flow through placement with the floorplan check, equivalence and the early
+sign-off. A clean clone of commit `3360d0c`, which differs from `6ec0e8d`
+only in documents, ran `.ci/run` with an empty `HOME` and nothing else
+running, and exited with 0 after 418 s.
 
 The derivative's views are corrected and checked with each output arc read at
 the load plus the output pin's own capacitance, which is how a timer reads
