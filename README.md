@@ -7,8 +7,9 @@ lanes, and returns 128-bit clean-price quotes. Benchmark price ticks are solved
 for yield by Newton's method on the same lanes. A register ring on its own
 clock loads the terms and benchmark tables and reads status. It is one flat
 hard macro on ASAP7, about 60,000 synthesized cells and seven SRAM macros, in
-two speed grades on the same outline and pins: 970 ps (releases 1.0 and 1.1)
-and 900 ps.
+two speed grades on the same outline and pins, 970 ps (releases 1.0 and 1.1)
+and 900 ps, and a compact derivative at 970 ps on a smaller die (release
+1.4).
 
 ![Routed layout](runs/layout.png)
 
