@@ -119,12 +119,6 @@ from = ["u_control.response_data"]
 reason = "held response word of the control registers, stable while the acknowledge toggle is pending; the ring side takes it only after u_ring.u_acknowledge_sync has passed the toggle"
 
 # Power and drop
-# The chip's bumps are taken as 20 for each rail on a grid of 43.2 um by 38.7 um, which spans the die,
-# with the two rails half a pitch apart in y and each bump a 16 um pad over one M9 strap of its rail.
-# Each pad feeds its strap at three points 6 um apart. A grid fed along all its straps would show
-# next to no drop.
-
-# Power and drop
 # The engine may sit at any x step of 10.8 um on the chip's pad grid and at any height, so the drop is
 # judged at the worst pad set over those positions, 12 pads a rail, in signoff/compact_pads.toml.
 
