@@ -56,6 +56,77 @@ and exited with 0 after 418 s. It adds the compact derivative's ``lock``,
 check, equivalence and the early sign-off, to the parts of release 1.3's CI,
 side by side.
 
+Checks of release 1.4's configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================================  ========================  ============================================================
+configuration                                                 verdict                   judged beside the checks of every layout
+============================================================  ========================  ============================================================
+release 1.0, ``signoff/pricing_engine.toml``                  SIGNOFF PASS, 30 passed   ``goals``, ``rebuilt``, ``faults`` 11 of 11, ``record``;
+                                                                                        ``lock`` passed in a run of its own
+release 1.1 ECO, ``signoff/pricing_engine_eco.toml``          SIGNOFF PASS, 31 passed   ``frozen``, ``goals``, ``rebuilt``, ``faults`` 11 of 11,
+                                                                                        ``record``; ``lock`` passed in a run of its own
+900 ps base, ``signoff/pricing_engine_fast.toml``             SIGNOFF PASS, 32 passed   ``frozen`` (release 1.0's pins, pin order and outline),
+                                                                                        ``goals``, ``rebuilt``, ``faults`` 12 of 12, ``record``
+900 ps metal ECO, ``signoff/pricing_engine_fast_metal.toml``  SIGNOFF PASS, 32 passed   ``frozen`` (base layers, pins, pin order, outline and the
+                                                                                        layers V3 to M9 of the base), ``goals``, ``rebuilt``,
+                                                                                        ``faults`` 8 of 8, ``record``
+compact derivative, ``signoff/pricing_engine_compact.toml``   SIGNOFF PASS, 31 passed   ``goals`` (outline and cycles a quote), ``rebuilt``
+                                                                                        (``views/compact/``), ``faults`` 13 of 13, ``record``
+============================================================  ========================  ============================================================
+
+``antenna`` and ``levels`` are not applicable to any of them, and ``frozen``
+not to release 1.0 or the compact derivative. Release 1.0 and the ECO count
+one item fewer than in release 1.3, because ``lock`` read not applicable for
+them in the run.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+The compact derivative is the engine at 970 ps with the newest function
+(counters 9 and 2 of releases 1.1 and 1.3) on a die of 190.890 by 136.350 um
+(26,028 um2, 77.7% of release 1.0's), sized for 70% starting utilization from
+its first synthesis (run record Compact derivative). Its first layout, on
+release 1.0's grid, missed the 2% drop on VDD at the worst of the chip's pad
+sets (2.04%). With the M8 and M9 straps widened to 1.96 um at the same pitch
+and phases, the rebuilt layout met it.
+
+Its views are corrected and checked with each output arc read at the load
+plus the output pin's own capacitance, which is how a timer reads them
+(``VIEW_PIN_LOAD=1``). The views of releases 1.0 to 1.3 were built and
+checked at the load alone, and are left as released. Read as a timer reads
+them, their output arcs are up to 16.8 ps late at SS and 9.3 ps at FF, which
+is pessimistic for setup and optimistic for hold at the chip.
+
+The targets of the derivative against the release run:
+
+==================================  ====================================  ================================================
+target, compact derivative          limit                                 measured, release run
+==================================  ====================================  ================================================
+main clock, SS, 5% OCV              970 ps, setup slack >= 0              +18.6 ps
+hold, SS, TT and FF                 slack >= 0                            +1.2 ps (FF, shift mode, ``scan_in[0]``), +3.5
+                                                                          ps (TT), +14.2 ps (SS)
+outline                             die at most 26,300 um2, aspect 1.39   26,028 um2, 1.400
+                                    to 1.41
+utilization                         70% +- 1% at the floorplan            69.9%; 77.1% at sign-off
+static IR drop, worst pad set       2% per rail                           1.79% (VDD), 1.48% (VSS)
+throughput, twenty-coupon requests  <= 12 cycles a quote                  11.419
+cells                                                                     62,092 synthesized, 79,601 placed with 1,440
+                                                                          spare and 90 tie cells, 4,981 decap
+scan                                16 chains balanced within one flop    814 to 815 flops
+Vt mix                              SLVT <= 35%, RVT >= 30%               SLVT 4.7%, LVT 11.8%, RVT 83.6%
+clock latency and skew                                                    ``clk`` 227.5 to 313.6 ps at SS, 131.9 to 194.4
+                                                                          ps at FF
+power at the workload                                                     45.9 mW
+routed wire, overflow                                                     509,896 um, 0 gcell edges
+hand-off views                      equal to flat timing within 1.5 ps    SS and FF 289 of 289, LEF 14, constraints 15,
+                                    or 0.5%                               netlist proved equal
+==================================  ====================================  ================================================
+
+The worst hold, +1.2 ps at FF in the shift mode, runs from ``scan_in[0]`` into
+the ring domain's first chain flop, where the flow's own extraction read
++4.9 ps.
+
 Release 1.3
 -----------
 
@@ -113,6 +184,83 @@ four configurations' ``lock``, ``design`` and ``bench`` side by side, with the
 metal ECO's added, against 826 s for release 1.2's CI one after the other. A
 clean clone of commit ``02b5034``, which differs from ``438e0a6`` only in
 documents and records, ran it again alone and exited with 0 after 275 s.
+
+Checks of release 1.3's configurations
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============================================================  ========================  ============================================================
+configuration                                                 verdict                   judged beside the checks of every layout
+============================================================  ========================  ============================================================
+release 1.0, ``signoff/pricing_engine.toml``                  SIGNOFF PASS, 31 passed   ``goals``, ``rebuilt``, ``faults`` 11 of 11, ``record``
+release 1.1 ECO, ``signoff/pricing_engine_eco.toml``          SIGNOFF PASS, 32 passed   ``frozen``, ``goals``, ``rebuilt``, ``faults`` 11 of 11,
+                                                                                        ``record``
+900 ps base, ``signoff/pricing_engine_fast.toml``             SIGNOFF PASS, 32 passed   ``frozen`` (release 1.0's pins, pin order and outline),
+                                                                                        ``goals``, ``rebuilt``, ``faults`` 12 of 12, ``record``
+900 ps metal ECO, ``signoff/pricing_engine_fast_metal.toml``  SIGNOFF PASS, 32 passed   ``frozen`` (base layers, pins, pin order, outline and the
+                                                                                        layers V3 to M9 of the base), ``goals``, ``rebuilt``,
+                                                                                        ``faults`` 8 of 8, ``record``
+============================================================  ========================  ============================================================
+
+``antenna`` and ``levels`` are not applicable to any of them, and ``frozen``
+not to release 1.0. The LEFs of both 900 ps layouts equal release 1.0's.
+
+900 ps base and metal ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counter 2 of the 900 ps grade counts only the quotes sent with status
+``PRICE_RANGE`` or ``YIELD_RANGE``, and the 970 ps grade keeps release 1.1's
+counter. The base carries 104 clusters of 16 spare cells and a tie cell (1,664
+spare cells, 2.27% of the placed cells, every cell within 27.8 um of a
+cluster) and 12,222 decap cells (2,992 um2, about 56 pF), as the
+specification's floorplan section plans them. The metal ECO took one spare
+``XOR2x1`` and rerouted four nets. It added, removed, moved and resized no
+cell, changed five masks (M1, V1, M2, V2 and M3) and held every layer from V3
+to M9.
+
+The targets of the 900 ps grade, from the release run, which repeated the
+full sign-offs figure for figure:
+
+===============================================  ==============================  ================================  ========================  ===========================
+target                                           limit                           base                              metal ECO                 run
+===============================================  ==============================  ================================  ========================  ===========================
+main clock, SS 0.63 V 100 C, 5% OCV              900 ps, setup slack >= 0        +15.9 ps (``func``), +822 ps      +15.9 ps, +822 ps         release run
+                                                                                 (``shift``)
+hold, SS, TT and FF                              slack >= 0                      +4.5 ps (FF), +12.5 ps (TT),      +4.7, +12.5, +28.5 ps     release run
+                                                                                 +28.5 ps (SS), both modes
+port budgets                                     shares of 900 ps: req 585/585   ``sdc`` and ``slack`` PASS        PASS                      release run
+                                                 ps, tick 408.6 ps, quote
+                                                 399.6/445.5 ps, others 450 ps;
+                                                 ring 4 ns
+port registers from the mean clock arrival       within 30 ps                    9.7 ps                            9.7 ps                    release run
+clock latency and skew                                                           ``clk`` 182.6 to 290.5 ps at SS,  the same                  own checks, release run
+                                                                                 116.1 to 175.5 ps at FF
+static IR drop, scaled macro power               2% per rail                     1.38% (VSS), 1.29% (VDD)          1.38%, 1.29%              release run
+routing layers, DRC, LVS                         as release 1.0                  PASS, 0 router violations         PASS                      release run
+drop-in: pins, pin order, outline                release 1.0's                   unchanged (``frozen``), LEF       unchanged, LEF equal      release run
+                                                                                 equal to release 1.0's
+metal ECO: cells added, removed, moved, resized  0                                                                 0, 0, 0, 0                release run (``frozen``)
+metal ECO: nets rerouted                         recorded                                                          4                         release run (``frozen``)
+metal ECO: base layers and held layers V3 to M9  unchanged                                                         0 changes                 release run (``frozen``)
+cells                                            about 50,000 placed             59,392 synthesized, 77,886        59,702 synthesized from   release run
+                                                                                 placed with 1,768 spare and tie   the metal copy, the
+                                                                                 cells, 12,222 decap               base's cells
+spare cells                                      kinds and reach of the plan     1,664 in 104 clusters, every      1,663 left                ``scripts/spare_census.py``
+                                                                                 cell within 27.8 um
+scan                                             16 chains balanced within one   16 chains of 816 to 817 flops,    the same                  own checks, release run
+                                                 flop                            spare flops included
+Vt mix                                           SLVT <= 35%, RVT >= 30%         SLVT 5.9%, LVT 15.7%, RVT 78.4%   the same                  own checks, release run
+throughput                                       <= 12 cycles and <= 10.8 ns a   11.419 cycles, 10.277 ns          the same                  release run
+                                                 quote
+coverage                                         90% of lines and branches       99.1% lines, 97.3% branches       99.1%, 97.5%              release run
+mutants                                          85% of 30, 70% of 20 in         90%, 95%                          90%, 95%                  release run
+                                                 control
+power at the workload                                                            48.7 mW (37.5 mW in the macros),  48.6 mW                   release run
+                                                                                 leakage 0.97 mW at TT
+hand-off views                                   equal to flat timing within     timing, LEF, netlist and          PASS                      own checks, release run
+                                                 1.5 ps or 0.5%                  constraints PASS
+planted faults                                   each own check fails on its     12 of 12                          8 of 8                    release run
+                                                 fault
+===============================================  ==============================  ================================  ========================  ===========================
 
 Release 1.2
 -----------
@@ -205,6 +353,66 @@ placement kept), its own goals on the cells added, moved and removed,
 ``rebuilt`` on the ECO's LEF and Liberty in ``views/eco/``, the faults of
 ``signoff/eco_faults.toml`` with the release-only views fault, and ``record``
 against its rows of ``runs/signoff.csv``.
+
+Status counter 9 counts quotes sent with status ``TERMS_ERROR`` (run record
+Release 1.1 ECO). Release 1.0's RTL is unchanged, and the flow scripts and
+constraints, which now carry the grade's period, budgets and outline as
+settings, rebuild it byte for byte. The ECO's RTL and testbench changes are
+the patches in ``eco/``, which ``make eco-source`` applies to a copy under
+``build/eco/src``, and the ECO is the stage ``make eco`` on the release
+database. It added 264 cells and rerouted 424 nets, and moved or removed none.
+The ECO's views are in ``views/eco/`` (``make eco-views``), and release 1.0's
+stay in ``views/``.
+
+Targets of the release 1.1 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure comes from the release run unless the last column says
+otherwise. Release 1.2's release run repeated them.
+
+==========================================  ================================  ============================================  ======================
+target                                      limit                             measured                                      run
+==========================================  ================================  ============================================  ======================
+main clock, SS 0.63 V 100 C, 5% OCV         970 ps, setup slack >= 0          +18.8 ps (``func``), +893 ps (``shift``)      release run
+hold, SS, TT and FF                         slack >= 0                        +2.8 ps (FF), +7.7 ps (TT), +14.1 ps (SS),    release run
+                                                                              both modes
+clock uncertainty                           30 ps setup, 8 ps hold            in the constraints, ``sdc`` PASS              release run
+port budgets                                req 630/630 ps, tick 440 ps,      ``sdc`` and ``slack`` PASS                    release run
+                                            quote 430/480 ps, ring 4 ns
+port registers from the mean clock arrival  within 30 ps                      13.2 ps                                       release run
+clock latency and skew                                                        ``clk`` 201.6 to 284.3 ps at SS, 124.4 to     ``make eco-checks``,
+                                                                              171.2 ps at FF (the SRAMs earliest)           release run
+static IR drop                              2% per rail                       1.46% (VSS), 1.20% (VDD)                      release run
+routing layers                              signals M1 to M7, power M8 and    ``routing`` PASS, 0 router violations         release run
+                                            M9
+DRC and LVS                                 no class beyond a stock block's   PASS                                          release run
+outline                                     die at most 33,510 um2, aspect    216.594 x 154.710 um die, 33,509.3 um2        release run
+                                            1.39 to 1.41                      (1.400:1), unchanged
+ECO: cells added                            at most twice the estimate of     264                                           release run
+                                            968                                                                             (``frozen``)
+ECO: cells moved and removed                0                                 0 and 0                                       release run
+                                                                                                                            (``frozen``)
+ECO: nets rerouted                          recorded                          424                                           release run
+                                                                                                                            (``frozen``)
+ECO: pins, pin order, outline, placement    unchanged                         PASS                                          release run
+                                                                                                                            (``frozen``)
+cells                                       about 50,000 placed               63,087 synthesized from the patched RTL,      release run
+                                                                              76,687 placed
+scan                                        16 chains balanced within one     16 chains of 803 to 804 flops                 ``make eco-checks``
+                                            flop
+Vt mix                                      SLVT <= 35%, RVT >= 30%           SLVT 4.6%, LVT 11.4%, RVT 84.0%               ``make eco-checks``
+throughput, twenty-coupon requests          <= 12 cycles a quote              11.419                                        ``+test=workload``
+coverage                                    90% of lines and branches         99.3% lines, 97.7% branches, on the patched   release run
+                                                                              copy
+mutants                                     85% of 30, 70% of 20 in control   90%, 95%, on the patched copy                 release run
+power at the workload                                                         44.7 mW (34.8 mW in the macros), leakage      release run
+                                                                              0.96 mW at TT
+hand-off views                              equal to flat timing within 1.5   largest 2.5 ps of 3.1 allowed                 ``make eco-checks``
+                                            ps or 0.5%                        (``scan_out[8]`` at SS), LEF, netlist and
+                                                                              constraints PASS
+planted faults                              each own check fails on its       11 of 11 for the ECO, 11 of 11 for release    release run
+                                            fault                             1.0
+==========================================  ================================  ============================================  ======================
 
 Repeat of the release run
 ~~~~~~~~~~~~~~~~~~~~~~~~~
