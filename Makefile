@@ -125,8 +125,16 @@ route: $(FLOW)/route.odb
 leakage: $(FLOW)/leakage.odb
 gds: $(FLOW)/final/$(TOP).gds
 
+# A configuration can set the clock tree, the hold margins and the power recovery, and the stages
+# read these from the environment. They go into the stages' sums only when set.
+CTS_SETTINGS = $(strip $(foreach name,CTS_LEAF_SLEW CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_SPAN CTS_BUFFERS \
+  CTS_LATENCY_SS CTS_LATENCY_FF CTS_HOLD_MARGIN CTS_HOLD_PORT_MARGIN,$(if $($(name)),$(name)=$($(name)))))
+ROUTE_SETTINGS = $(strip $(foreach name,POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN,$(if $($(name)),$(name)=$($(name)))))
+export CTS_LEAF_SLEW CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_SPAN CTS_BUFFERS CTS_LATENCY_SS CTS_LATENCY_FF CTS_HOLD_MARGIN \
+  CTS_HOLD_PORT_MARGIN POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN
+
 $(FLOW)/cts.sum: FORCE | $(FLOW)/place.odb
-	$(call input_sum,$(FLOW)/place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(FLOW)/place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)))
 
 $(FLOW)/cts.odb: $(FLOW)/cts.sum
 	$(call run_stage,cts,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/cts.tcl)
@@ -138,7 +146,7 @@ $(FLOW)/decap.odb: $(FLOW)/decap.sum
 	$(call run_stage,decap,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/decap.tcl)
 
 $(FLOW)/route.sum: FORCE | $(ROUTE_START)
-	$(call input_sum,$(ROUTE_START) flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(ROUTE_START) flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(ROUTE_SETTINGS), $(ROUTE_SETTINGS)))
 
 $(FLOW)/route.odb: $(FLOW)/route.sum
 	$(call run_stage,route,ROUTE_START=$(ROUTE_START) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/route.tcl)
@@ -704,3 +712,49 @@ ci-compact:
 	$(MAKE) compact-check-floorplan
 	$(MAKE) compact-equivalence
 	$(MAKE) compact-early
+
+# release 1.5 low-power revision of the compact derivative
+# The derivative's function, outline, pins, floorplan, grid, spares and decap, with a clock tree of
+# fewer and larger leaf clusters padded at its root to the derivative's latency, hold margins by class
+# of path and a power recovery on the global routes. make low-power-STAGE builds a stage.
+LOW_POWER ?= build/low_power
+LOW_POWER_SIGNOFF_OUT ?= build/signoff_low_power
+LOW_POWER_CHECKS ?= build/checks/low_power
+LOW_POWER_TREE = CTS_LEAF_SLEW=$(LOW_POWER_LEAF_SLEW) CTS_SINK_SLEW=$(LOW_POWER_SINK_SLEW) \
+  CTS_CLUSTER_SIZE=$(LOW_POWER_CLUSTER_SIZE) CTS_BUFFERS='$(LOW_POWER_BUFFERS)' CTS_LATENCY_SS=$(LOW_POWER_LATENCY_SS) CTS_LATENCY_FF=$(LOW_POWER_LATENCY_FF) \
+  CTS_HOLD_MARGIN=$(LOW_POWER_CTS_HOLD_MARGIN) CTS_HOLD_PORT_MARGIN=$(LOW_POWER_PORT_HOLD_MARGIN) \
+  POWER_RECOVERY=1 HOLD_MARGIN=$(LOW_POWER_HOLD_MARGIN) HOLD_PORT_MARGIN=$(LOW_POWER_PORT_HOLD_MARGIN)
+LOW_POWER_LEAF_SLEW ?= 50
+LOW_POWER_SINK_SLEW ?= 70
+LOW_POWER_CLUSTER_SIZE ?= 32
+LOW_POWER_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+LOW_POWER_LATENCY_SS ?= 306.8
+LOW_POWER_LATENCY_FF ?= 187.8
+LOW_POWER_CTS_HOLD_MARGIN ?= 10
+LOW_POWER_HOLD_MARGIN ?= 15
+LOW_POWER_PORT_HOLD_MARGIN ?= 15
+LOW_POWER_SETTINGS = $(subst $(COMPACT)/flow,$(LOW_POWER)/flow,$(subst $(COMPACT)/views,$(LOW_POWER)/views,$(filter-out \
+  SIGNOFF_CONFIG=% SIGNOFF_OUT=% EARLY_OUT=% IR_HALF_CONFIG=% IR_HALF_OUT=% XPROP_NETLIST_OUT=% SCAN_OUT=% MEASURE_LOG=% \
+  CHECK_VIEWS=% ROUTE_PICTURE=%,$(COMPACT_SETTINGS)))) \
+  $(LOW_POWER_TREE) \
+  SIGNOFF_CONFIG=signoff/pricing_engine_low_power.toml SIGNOFF_OUT=$(LOW_POWER_SIGNOFF_OUT) EARLY_OUT=build/signoff_low_power_early \
+  XPROP_NETLIST_OUT=$(LOW_POWER_CHECKS)/xprop_netlist SCAN_OUT=$(LOW_POWER_CHECKS)/scan MEASURE_LOG=$(LOW_POWER_CHECKS)/measure.log \
+  CHECK_VIEWS=$(LOW_POWER_CHECKS)/views ROUTE_PICTURE=runs/low_power_layout.png
+
+.PHONY: low-power-signoff-command low-power-signoff-checks low-power-commit-views
+
+low-power-%: $(COMPACT_DESIGN_JSON) FORCE
+	$(MAKE) $* $(LOW_POWER_SETTINGS)
+
+low-power-signoff-command: private FLOW = $(LOW_POWER)/flow
+low-power-signoff-command: $(COMPACT_DESIGN_JSON)
+	$(MAKE) gds views $(LOW_POWER_SETTINGS)
+	$(call run_stage,low_power_signoff,signoff run signoff/pricing_engine_low_power.toml --out $(LOW_POWER_SIGNOFF_OUT) $(SIGNOFF_ARGS))
+
+low-power-signoff-checks: $(COMPACT_DESIGN_JSON)
+	$(MAKE) signoff-checks $(LOW_POWER_SETTINGS) CHECK_VIEWS_DESIGN=$(COMPACT_DESIGN_JSON)
+
+low-power-commit-views: $(COMPACT_DESIGN_JSON)
+	$(MAKE) views $(LOW_POWER_SETTINGS)
+	@mkdir -p views/low_power
+	cp $(LOW_POWER)/views/$(TOP).lef $(LOW_POWER)/views/$(TOP)_ss.lib $(LOW_POWER)/views/$(TOP)_ff.lib views/low_power/

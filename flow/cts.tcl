@@ -29,11 +29,16 @@ puts "Clock tree: [llength $sram_clock_pins] SRAM clock pins taken off clk"
 
 # build the trees
 # The skew bound keeps the port registers near the mean arrival, which the port budgets count from.
-# Clock pins at SS aim at 60 ps, which leaves room for the sign-off limit at the typical corner.
-puts "Clock tree: building the trees of clk and ring_clk"
-clock_tree_synthesis -max_skew 30 -max_sink_slew 60 -sink_clustering_size 24 \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L
+# Clock pins at SS aim at 60 ps, which leaves room for the sign-off limit at the typical corner. A
+# configuration can set the leaf slew, the cluster size and span and the cells of the tree.
+set tree_options [list -max_skew 30 -max_sink_slew [setting CTS_SINK_SLEW 60] \
+  -sink_clustering_size [setting CTS_CLUSTER_SIZE 24] \
+  -buf_list [setting CTS_BUFFERS {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}] \
+  -root_buf BUFx16f_ASAP7_75t_L]
+if {[setting CTS_LEAF_SLEW ""] ne ""} { lappend tree_options -max_slew $::env(CTS_LEAF_SLEW) }
+if {[setting CTS_CLUSTER_SPAN ""] ne ""} { lappend tree_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) }
+puts "Clock tree: building the trees of clk and ring_clk with $tree_options"
+clock_tree_synthesis {*}$tree_options
 
 # hold the spare flops
 # The tree builder stops on a sink that is dont_touch, so the spares stage leaves its flops free and
@@ -78,6 +83,44 @@ proc clock_source {net} {
 set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
+
+# pad the clk root to a given latency
+# A tree of fewer levels arrives earlier, and the chip is balanced to the mean arrival of the
+# released layout at SS and at FF. Buffers on the root net delay every sink alike, the macros and the
+# ring tree included. Each step tries every pad cell and keeps the one that brings the worse of the
+# two corners nearest its target, and the padding ends when no cell brings it nearer.
+set latency_targets [dict create ss [setting CTS_LATENCY_SS ""] ff [setting CTS_LATENCY_FF ""]]
+proc latency_gap {} {
+  global latency_targets
+  tcl::mathfunc::max {*}[lmap corner {ss ff} { expr {abs([mean_clock_arrival clk $corner] - [dict get $latency_targets $corner])} }]
+}
+if {[dict get $latency_targets ss] ne "" && [dict get $latency_targets ff] ne ""} {
+  set root_delays 0
+  set gap [latency_gap]
+  while {$root_delays < 8} {
+    set best ""
+    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+      set buffer [insert_buffer -buffer_cell $cell -net clk -buffer_name clock_root_delay -net_name clock_root_delayed]
+      estimate_parasitics -placement
+      set trial [latency_gap]
+      if {$trial < $gap - 0.5} {
+        set gap $trial
+        set best $cell
+      }
+      remove_buffers $buffer
+      estimate_parasitics -placement
+    }
+    if {$best eq ""} break
+    insert_buffer -buffer_cell $best -net clk -buffer_name clock_root_delay -net_name clock_root_delayed
+    estimate_parasitics -placement
+    incr root_delays
+  }
+  foreach corner {ss ff} {
+    puts [format "Clock tree: %s clk arrives at %.1f ps behind %d root delay buffers, target %.1f ps" \
+      [string toupper $corner] [mean_clock_arrival clk $corner] $root_delays [dict get $latency_targets $corner]]
+  }
+}
+
 foreach corner $corners {
   dict set mean $corner [mean_clock_arrival clk $corner]
 }
@@ -232,7 +275,11 @@ repair_design
 # further in hand for the same reason.
 puts "Clock tree: setup and hold repair in both modes at SS and FF"
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+set hold_margin [setting CTS_HOLD_MARGIN 10]
+set port_margin [setting CTS_HOLD_PORT_MARGIN $hold_margin]
+if {$port_margin > $hold_margin} { tighten_port_hold [expr {$port_margin - $hold_margin}] }
+repair_timing -hold -hold_margin $hold_margin
+if {$port_margin > $hold_margin} { loosen_port_hold }
 
 # detailed placement
 puts "Clock tree: detailed placement"

@@ -68,3 +68,36 @@ proc check_port_registers {stage limit} {
   }
   return $worst
 }
+
+# A stage setting from the environment, or its default
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# Tighten the hold checks of the port paths and the lockup crossing by extra ps
+# Ports, the heads and tails of the scan chains and the lockup crossing from ring_clk into clk keep a
+# larger hold margin than the paths between registers, because their other end lies outside the
+# layout or on another tree. The minimum port delays drop by the difference, and the shift mode's
+# hold uncertainty from ring_clk into clk grows by it. read_modes and loosen_port_hold undo this.
+proc tighten_port_hold {extra} {
+  foreach mode {func shift} {
+    set_mode $mode
+    set outside [at_mean_arrival clk]
+    set_input_delay {*}$outside -min [expr {-$extra}] [get_ports {req_valid req_data[*] tick_valid tick_data[*] quote_ready scan_in[*]}]
+    set_output_delay {*}$outside -min [expr {-$extra}] [get_ports {req_ready quote_valid quote_data[*] scan_out[*]}]
+    set outside [at_mean_arrival ring_clk]
+    set_input_delay {*}$outside -min [expr {-$extra}] [get_ports {ring_in_valid ring_in_data[*]}]
+    set_output_delay {*}$outside -min [expr {-$extra}] [get_ports {ring_out_valid ring_out_data[*]}]
+    if {$mode eq "shift"} {
+      set_clock_uncertainty -hold -from [get_clocks ring_clk] -to [get_clocks clk] [expr {8 + $extra}]
+    }
+  }
+  set_mode func
+}
+
+proc loosen_port_hold {} {
+  set_mode shift
+  set_clock_uncertainty -hold -from [get_clocks ring_clk] -to [get_clocks clk] 8
+  read_modes
+}

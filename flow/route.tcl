@@ -44,12 +44,30 @@ report_scenes "Routing: global route"
 
 # repair on the global routes
 # The hold margin is 15 ps, because sign-off's extraction read about 6 ps less hold at FF than this
-# stage reads after detailed routing.
+# stage reads after detailed routing. A configuration can give the paths between registers a smaller
+# margin and keep the larger one on the port paths and the lockup crossing.
 puts "Routing: design and timing repair on the global routes"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 15
+
+# recover power off the critical paths
+# Cells with slack beyond the margin are sized down for switching power, ahead of the hold repair,
+# which then pads what the smaller cells leave. Threshold voltages are left to the leakage recovery.
+if {[setting POWER_RECOVERY 0]} {
+  puts "Routing: power recovery on the global routes"
+  repair_timing -recover_power 100 -setup_margin 10 -skip_vt_swap
+  report_scenes "Routing: power recovered"
+}
+
+set hold_margin [setting HOLD_MARGIN 15]
+set port_margin [setting HOLD_PORT_MARGIN $hold_margin]
+if {$port_margin > $hold_margin} {
+  puts "Routing: hold margin $hold_margin ps between registers and $port_margin ps on port paths and the lockup crossing"
+  tighten_port_hold [expr {$port_margin - $hold_margin}]
+}
+repair_timing -hold -hold_margin $hold_margin
+if {$port_margin > $hold_margin} { loosen_port_hold }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repaired.rpt
 estimate_parasitics -global_routing
