@@ -201,7 +201,8 @@ eco-signoff-checks: eco-gds eco-views
 
 # hand-off views
 # Each Liberty view comes from a session with its one corner, and its output arcs are then corrected
-# by the flat times of that session.
+# by the flat times of that session, read at the load plus the output pin's capacitance unless
+# VIEW_PIN_LOAD is set empty.
 VIEWS_WORK := $(FLOW)/views
 VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _ss.lib _ff.lib) $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
 
@@ -372,7 +373,7 @@ eco-views: $(ECO_VIEWS)/$(TOP)_ff.lib
 
 $(ECO_FLOW)/views.sum: FORCE | $(ECO_DB) $(ECO_FINAL)/$(TOP).gds
 	$(call input_sum,$(ECO_DB) $(ECO_FINAL)/$(TOP).gds flow/setup.tcl flow/views.tcl flow/timing_view.tcl \
-	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(VIEW_PIN_LOAD_OPTION))
 
 # FLOW names the log folder of run_stage. It is private, so that the ECO's own stages keep theirs.
 $(ECO_VIEWS)/$(TOP)_ff.lib: private FLOW = $(ECO_FLOW)
@@ -384,11 +385,11 @@ $(ECO_VIEWS)/$(TOP)_ff.lib: $(ECO_FLOW)/views.sum
 	$(call run_stage,views_ss,VIEWS_DB=$(ECO_DB) VIEWS_DIR=$(ECO_VIEWS) VIEWS_WORK=$(ECO_VIEWS_WORK) VIEW_CORNER=ss \
 	  FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/timing_view.tcl)
 	$(PYTHON) flow/adjust_view.py --model $(ECO_VIEWS_WORK)/$(TOP)_ss.lib --arrivals $(ECO_VIEWS_WORK)/$(TOP)_ss_outputs.csv \
-	  --corner ss --out $(ECO_VIEWS)/$(TOP)_ss.lib
+	  --corner ss $(VIEW_PIN_LOAD_OPTION) --out $(ECO_VIEWS)/$(TOP)_ss.lib
 	$(call run_stage,views_ff,VIEWS_DB=$(ECO_DB) VIEWS_DIR=$(ECO_VIEWS) VIEWS_WORK=$(ECO_VIEWS_WORK) VIEW_CORNER=ff \
 	  FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/timing_view.tcl)
 	$(PYTHON) flow/adjust_view.py --model $(ECO_VIEWS_WORK)/$(TOP)_ff.lib --arrivals $(ECO_VIEWS_WORK)/$(TOP)_ff_outputs.csv \
-	  --corner ff --out $@
+	  --corner ff $(VIEW_PIN_LOAD_OPTION) --out $@
 
 eco-commit-views: eco-views
 	@mkdir -p views/eco
@@ -539,7 +540,7 @@ $(METAL_FINAL)/$(TOP).gds: $(METAL_FLOW)/gds.sum
 
 $(METAL_FLOW)/views.sum: FORCE | $(METAL_DB) $(METAL_FINAL)/$(TOP).gds
 	$(call input_sum,$(METAL_DB) $(METAL_FINAL)/$(TOP).gds flow/setup.tcl flow/views.tcl flow/timing_view.tcl \
-	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(VIEW_PIN_LOAD_OPTION))
 
 $(METAL_VIEWS)/$(TOP)_ff.lib: private FLOW = $(METAL_FLOW)
 $(METAL_VIEWS)/$(TOP)_ff.lib: $(METAL_FLOW)/views.sum
@@ -551,12 +552,12 @@ $(METAL_VIEWS)/$(TOP)_ff.lib: $(METAL_FLOW)/views.sum
 	  FLOW_THREADS=$(PNR_THREADS) $(METAL_SDC) \
 	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
 	$(PYTHON) flow/adjust_view.py --model $(METAL_VIEWS_WORK)/$(TOP)_ss.lib --arrivals $(METAL_VIEWS_WORK)/$(TOP)_ss_outputs.csv \
-	  --corner ss --out $(METAL_VIEWS)/$(TOP)_ss.lib
+	  --corner ss $(VIEW_PIN_LOAD_OPTION) --out $(METAL_VIEWS)/$(TOP)_ss.lib
 	$(call run_stage,views_ff,VIEWS_DB=$(METAL_DB) VIEWS_DIR=$(METAL_VIEWS) VIEWS_WORK=$(METAL_VIEWS_WORK) VIEW_CORNER=ff \
 	  FLOW_THREADS=$(PNR_THREADS) $(METAL_SDC) \
 	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
 	$(PYTHON) flow/adjust_view.py --model $(METAL_VIEWS_WORK)/$(TOP)_ff.lib --arrivals $(METAL_VIEWS_WORK)/$(TOP)_ff_outputs.csv \
-	  --corner ff --out $@
+	  --corner ff $(VIEW_PIN_LOAD_OPTION) --out $@
 
 metal-commit-views: metal-views
 	@mkdir -p views/fast_metal
@@ -633,7 +634,7 @@ COMPACT_CHECKS ?= build/checks/compact
 COMPACT_OUTLINE := flow/compact_outline.tcl
 COMPACT_SETTINGS = FLOW=$(COMPACT)/flow VIEWS=$(COMPACT)/views DESIGN_JSON=$(COMPACT_DESIGN_JSON) \
   FLOOR_PLAN=compact FLOOR_UTILIZATION=0.70 FLOOR_OUTLINE=$(COMPACT_OUTLINE) FLOOR_PINS=views/pricing_engine.lef \
-  SPARES=1 DECAP=1 PDN_MESH_WIDTH=1.96 VIEW_PIN_LOAD=1 SYNTH_OPTIONS='$(COMPACT_SYNTH_OPTIONS)' \
+  SPARES=1 DECAP=1 PDN_MESH_WIDTH=1.96 SYNTH_OPTIONS='$(COMPACT_SYNTH_OPTIONS)' \
   SIGNOFF_CONFIG=signoff/pricing_engine_compact.toml SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT) EARLY_OUT=build/signoff_compact_early \
   IR_HALF_CONFIG=build/ir_half_feed/$(TOP)_compact_half_feed.toml IR_HALF_OUT=build/signoff_compact_ir_half \
   XPROP_NETLIST_OUT=$(COMPACT_CHECKS)/xprop_netlist SCAN_OUT=$(COMPACT_CHECKS)/scan MEASURE_LOG=$(COMPACT_CHECKS)/measure.log \

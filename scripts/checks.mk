@@ -47,10 +47,10 @@ CHECK_VIEWS_STAGES ?= $(FLOW)/synth/stages
 VIEW_CONDITIONS ?= 40/46.08 80/92.16 0/46.08 10/5
 VIEW_TOLERANCE_PS ?= 1.5
 VIEW_TOLERANCE_PCT ?= 0.5
-# With VIEW_PIN_LOAD=1 the views are corrected and checked with each output arc read at the load plus
-# the output pin's own capacitance, as a timer reads them. The released views were built and are
-# checked without it.
-VIEW_PIN_LOAD ?=
+# The views are corrected and checked with each output arc read at the load plus the output pin's own
+# capacitance, as a timer reads them. VIEW_PIN_LOAD= reads the load alone, as the views of releases
+# 1.0 to 1.3 were first built and checked.
+VIEW_PIN_LOAD ?= 1
 VIEW_PIN_LOAD_OPTION = $(if $(VIEW_PIN_LOAD),--pin-load)
 
 .PHONY: check-views check-views-liberty check-views-lef check-views-netlist check-views-sdc
