@@ -26,8 +26,10 @@ constraints                 ``func.sdc``, ``shift.sdc``                         
 
 Each Liberty view comes from a session that holds its one corner, times the
 layout with the hand-off SPEF and reads the functional constraints without
-their drivers. Keep the following in mind when you time the responder with
-them:
+their drivers. Its output arcs are then set to the flat clock to output times
+of that session, read where a timer reads them, at the load that you set plus
+the output pin's own capacitance in the view. Keep the following in mind when
+you time the responder with them:
 
 - Setup and hold at the inputs already carry the engine's derates (5% on cells
   and wires, 10% on the SRAMs). Clock-to-output arcs and the clock pins' tree
@@ -180,7 +182,7 @@ hold of ``scan_in[6]``, worst pin, 10 ps slews      129.3 ps  FF view, ``hold_ri
 hold of ``scan_in[6]``, clock slew up to 40 ps      137.0 ps  FF view, ``hold_rising``
 hold of ``scan_in[0]``, clock slew up to 40 ps      133.7 ps  FF view, ``hold_rising``
 hold of ``scan_in[6]`` with 8 ps uncertainty        138.7 ps  fifth full sign-off, FF path
-earliest ``scan_out`` change after ``clk``          225 ps    FF view, ``scan_out[2]``
+earliest ``scan_out`` change after ``clk``          223.9 ps  FF view, ``scan_out[2]``
 ==================================================  ========  ===============================
 
 The sign-off path agrees with the view at its own slews (129.3 ps plus 8 ps of
@@ -193,7 +195,7 @@ because the capturing flops sit at the end of the engine's clock tree (the
 launches on the same edge at the engine's pin therefore needs hold buffers on
 the route. A chain from one engine's ``scan_out`` to the next engine's
 ``scan_in`` meets the 145 ps if the receiving engine's clock pin sees the edge
-no more than 80 ps after the sending engine's.
+no more than 78 ps after the sending engine's.
 
 Release 1.1
 -----------
@@ -404,11 +406,8 @@ FF Liberty, and from the other views of ``make compact-views``.
 
 A timer adds each output pin's capacitance in the Liberty view to the load
 that you set, and the derivative's views are corrected for that reading, so
-they match flat timing within 1.5 ps or 0.5%. The views of releases 1.0 to
-1.3 were corrected at the load alone, so a timer reads their output arcs up
-to 16.8 ps late at SS and 9.3 ps at FF. That is pessimistic for setup and
-optimistic for hold at the chip, so keep that much hold margin on their
-outputs.
+they match flat timing within 1.5 ps or 0.5%. The views of releases 1.0, 1.1
+and 1.3 in ``views/`` are now corrected the same way (section Errata).
 
 Pins
 ~~~~
@@ -455,22 +454,23 @@ Port timing, clock and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Port timing of the views (``scripts/view_ports.py --pin-load``, 40 ps slew and
-46.08 fF), read as a timer reads them, against release 1.1's read the same way:
+46.08 fF), read as a timer reads them, against release 1.1's corrected views
+read the same way:
 
 =====================  ===================  ===================  ===================  ===================
 interface              release 1.1, SS      compact, SS          release 1.1, FF      compact, FF
 =====================  ===================  ===================  ===================  ===================
 request in             setup -47.8, hold    setup -37.2, hold    setup -52.9, hold    setup -55.3, hold
                        148.7                163.8                106.5                121.5
-``req_ready`` out      616.5                673.2                317.5                352.7
+``req_ready`` out      613.4                673.2                316.1                352.7
 ticks in               setup -45.6, hold    setup -39.0, hold    setup -49.7, hold    setup -53.9, hold
                        150.4                184.5                106.9                129.6
 ``quote_ready`` in     setup 120.6, hold    setup 107.2, hold    setup 40.5, hold     setup 21.7, hold
                        148.5                120.1                99.0                 103.1
-quote out              660.6                783.4                335.7                394.6
+quote out              658.4                783.4                334.8                394.6
 ring in                setup -65.8, hold    setup 7.6, hold      setup -51.1, hold    setup -35.9, hold
                        212.3                274.0                123.2                159.6
-ring out               664.9                825.9                336.8                411.9
+ring out               664.1                825.9                336.4                411.9
 scan in                setup 51.3, hold     setup 64.4, hold     setup 0.1, hold      setup -8.1, hold
                        211.4                240.8                124.7                151.8
 =====================  ===================  ===================  ===================  ===================
@@ -490,3 +490,97 @@ Spare cells
 The derivative holds 90 clusters of the spare cells of release 1.3, named and
 tied as in the 900 ps base, with 1,440 spare cells and 90 tie cells. Every
 cell lies within 14.6 um of a cluster.
+
+Errata
+------
+
+The Liberty views first released with releases 1.0, 1.1 and 1.3 set each
+output arc to flat timing at the load that you set, without the output pin's
+own capacitance. A timer adds that capacitance to the load, so it read every
+clock to output arc of those views later than the layout gives it, by the
+table's slope times the pin's capacitance. That is pessimistic for setup at
+the chip and optimistic for hold. The views in ``views/``, ``views/eco/``,
+``views/fast/`` and ``views/fast_metal/`` are now corrected where a timer
+reads them, and they replace the released ones. Time the responder again with
+them.
+
+The corrected views come from the released layouts, whose DEFs, netlists and
+GDS are unchanged byte for byte, and the LEFs are unchanged. Each output arc
+moves earlier by the same amount at every slew and load, its early and late
+arcs alike, and no setup, hold or clock-pin arc moves. Read as a timer reads
+them, the corrected views match flat timing within 1.5 ps or 0.5% in every
+item of the views check, which failed the released views on 32 to 60 of its
+289 items at each corner. The tables below give the largest move of each
+output over its four arcs, at a 40 ps slew and 46.08 fF, without the chip's
+5% derate (run record Views erratum).
+
+The output figures of the sections Release 1.1, 900 ps grade and Release 1.3
+were read from the released views at the load alone, which equals flat
+timing, and a timer reads the same figures from the corrected views within
+0.1 ps, so they stand. Two figures had been read as a timer reads the released
+views, and they change. The earliest ``scan_out`` change of the Scan section,
+read by the static timer at a 0 ps clock slew and no load, falls from 225 to
+223.9 ps, so two chained engines may see the edge at most 78 ps apart, not
+80 ps. Release 1.1's outputs in the compact derivative's port timing table
+fall by up to 3.1 ps.
+
+Release 1.0
+~~~~~~~~~~~
+
+All 660 output arcs moved earlier, by 0.2 to 15.9 ps at SS and by 0.1 to
+8.9 ps at FF. The scan outputs, which drive the longest wires to their pins,
+moved most:
+
+=====================  ===========  ========  ========
+output                 capacitance  SS        FF
+=====================  ===========  ========  ========
+``scan_out[9]``        6.62 fF      -15.9 ps  -8.9 ps
+``scan_out[8]``        5.37 fF      -12.6 ps  -6.2 ps
+``scan_out[6]``        3.91 fF      -9.0 ps   -4.0 ps
+``scan_out[13]``       3.40 fF      -7.9 ps   -3.8 ps
+``quote_data[88]``     3.13 fF      -7.2 ps   -3.1 ps
+``req_ready``          1.37 fF      -3.1 ps   -1.3 ps
+``ring_out_data[29]``  1.33 fF      -3.0 ps   -1.3 ps
+=====================  ===========  ========  ========
+
+With the 5% derate, the released views put ``scan_out[9]`` up to 16.8 ps late
+at SS and 9.3 ps late at FF against flat timing.
+
+Release 1.1 ECO
+~~~~~~~~~~~~~~~
+
+The ECO's output arcs moved by 0.2 to 15.9 ps at SS and by 0.1 to 8.9 ps at
+FF, each within 0.1 ps of the same arc of release 1.0.
+
+=====================  ===========  ========  ========
+output                 capacitance  SS        FF
+=====================  ===========  ========  ========
+``scan_out[9]``        6.62 fF      -15.9 ps  -8.9 ps
+``scan_out[8]``        5.37 fF      -12.6 ps  -6.2 ps
+``scan_out[6]``        3.91 fF      -9.0 ps   -4.0 ps
+``quote_data[88]``     3.13 fF      -7.2 ps   -3.1 ps
+=====================  ===========  ========  ========
+
+Release 1.3, 900 ps base and metal ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's and the metal ECO's output arcs moved alike, within 0.01 ps, by
+0.3 to 16.9 ps at SS and by 0.2 to 7.3 ps at FF. Here the quote outputs moved
+most:
+
+=====================  ===========  ========  ========
+output                 capacitance  SS        FF
+=====================  ===========  ========  ========
+``quote_data[72]``     4.95 fF      -16.9 ps  -7.3 ps
+``quote_data[95]``     4.63 fF      -15.7 ps  -6.8 ps
+``quote_data[39]``     4.37 fF      -15.0 ps  -6.5 ps
+``quote_data[48]``     4.36 fF      -14.9 ps  -6.4 ps
+``scan_out[10]``       3.86 fF      -13.2 ps  -5.7 ps
+``ring_out_data[30]``  1.77 fF      -6.0 ps   -2.6 ps
+=====================  ===========  ========  ========
+
+With the 5% derate, the released views put ``quote_data[72]`` up to 17.8 ps
+late at SS and 7.6 ps late at FF against flat timing. Release 1.2's layout of
+the 900 ps grade (commit ``548ac4f``) is no longer built, and its views were
+neither corrected nor measured. Integrate a 900 ps engine from
+``views/fast_metal/`` as the section Release 1.3 gives.

@@ -125,6 +125,8 @@ compact, wider mesh, sign-off with    sign-off      +18.6      0         +1.2   
 record (VDD drop 1.79%)
 release 1.4, PASS for all five        sign-off      +18.6      0         +1.2        0         0           12,025
 (Releases), compact's row
+views of releases 1.0, 1.1 and 1.3    views         not read   not read  not read    not run   not run     not read
+at the pin's load (Views erratum)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
