@@ -1,0 +1,45 @@
+# Power split and hold buffer trace
+
+# The split reads a sign-off folder (its report, power table, activity and TT parasitics) and the
+# final DEF that the sign-off read. The configuration is the sign-off's own, signoff/NAME.toml by the
+# name in the report, unless POWER_CONFIG names one.
+POWER_SIGNOFF_OUT ?= $(SIGNOFF_OUT)
+POWER_DEF ?= $(FLOW)/final/$(TOP).def
+POWER_CONFIG ?=
+POWER_LEF ?= $(foreach flavor,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+POWER_SPLIT_OUT ?= build/checks/power_split
+
+.PHONY: power-split hold-trace hold-classes
+
+power-split:
+	@mkdir -p $(POWER_SPLIT_OUT)
+	$(PYTHON) scripts/power_split.py --signoff $(POWER_SIGNOFF_OUT) --def $(POWER_DEF) --lef $(POWER_LEF) \
+	  $(if $(POWER_CONFIG),--config $(POWER_CONFIG)) --table $(POWER_SPLIT_OUT)/$(notdir $(POWER_SIGNOFF_OUT)).tsv \
+	  | tee $(POWER_SPLIT_OUT)/$(notdir $(POWER_SIGNOFF_OUT)).txt
+
+# The trace times the final database of the flow at one corner, on the sign-off's parasitics of that
+# corner alone, in both modes. Its tables are named after the sign-off folder, so that the classes of
+# several layouts can be set side by side: make hold-classes HOLD_TRACE_SIGNOFFS='build/signoff_full
+# build/signoff_compact' after a trace of each.
+HOLD_TRACE_DB ?= $(FLOW)/leakage.odb
+HOLD_TRACE_CORNER ?= ff
+HOLD_TRACE_SPEF ?= $(POWER_SIGNOFF_OUT)/parasitics/$(shell echo $(HOLD_TRACE_CORNER) | tr a-z A-Z).spef
+HOLD_TRACE_OUT ?= build/checks/hold_trace
+HOLD_TRACE_THREADS := 4
+HOLD_TRACE_NAME = $(HOLD_TRACE_OUT)/$(notdir $(POWER_SIGNOFF_OUT))
+HOLD_TRACE_SIGNOFFS ?= $(POWER_SIGNOFF_OUT)
+
+hold-trace:
+	@mkdir -p $(HOLD_TRACE_OUT)
+	HOLD_TRACE_DB=$(HOLD_TRACE_DB) HOLD_TRACE_SPEF=$(HOLD_TRACE_SPEF) HOLD_TRACE_CORNER=$(HOLD_TRACE_CORNER) \
+	  HOLD_TRACE_OUT=$(HOLD_TRACE_NAME)_holds_$(HOLD_TRACE_CORNER).tsv HOLD_TRACE_HOPS=$(HOLD_TRACE_NAME)_hops_$(HOLD_TRACE_CORNER).tsv \
+	  FLOW_THREADS=$(HOLD_TRACE_THREADS) $(PLACE_AND_ROUTE) scripts/hold_trace.tcl > $(HOLD_TRACE_NAME)_$(HOLD_TRACE_CORNER).log 2>&1 \
+	  || { tail -n 20 $(HOLD_TRACE_NAME)_$(HOLD_TRACE_CORNER).log; echo "FAIL: hold trace of $(HOLD_TRACE_DB) did not run"; exit 1; }
+	@grep "^Hold trace" $(HOLD_TRACE_NAME)_$(HOLD_TRACE_CORNER).log
+
+hold-classes:
+	@mkdir -p $(HOLD_TRACE_OUT)
+	$(PYTHON) scripts/hold_classes.py $(foreach signoff,$(HOLD_TRACE_SIGNOFFS),--trace $(notdir $(signoff)) \
+	  $(HOLD_TRACE_OUT)/$(notdir $(signoff))_holds_$(HOLD_TRACE_CORNER).tsv $(HOLD_TRACE_OUT)/$(notdir $(signoff))_hops_$(HOLD_TRACE_CORNER).tsv \
+	  $(signoff)/power/instances.tsv) | tee $(HOLD_TRACE_OUT)/classes_$(HOLD_TRACE_CORNER).txt
