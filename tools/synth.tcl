@@ -43,6 +43,14 @@ set_dont_touch [get_cells -hierarchical *u_cell]
 
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
+# gate the clocks of registers with enables
+# A configuration can turn every enable that this many register bits share into a clock gate, in place
+# of the multiplexer that holds the registers. Its test enable is tied low here and joined to scan_en by
+# the layout's scan swap.
+if {[info exists env(SYNTH_CLOCK_GATE_BITS)] && $env(SYNTH_CLOCK_GATE_BITS) ne ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $env(SYNTH_CLOCK_GATE_BITS)
+}
+
 # The words after the script are options of synthesize, which a speed grade sets; without them it
 # builds at the default effort and goal.
 synthesize {*}$argv -stages $out_dir/stages
