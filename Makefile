@@ -32,8 +32,8 @@ export FLOW_SHIFT_SDC := constraints/shift.sdc
 # changes, never for a date alone.
 define input_sum
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(basename $(@F)): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(basename $(@F)): inputs changed"; fi
 endef
 
 # run a stage with its log, show its progress lines, and tell its time
@@ -57,12 +57,16 @@ place: $(FLOW)/place.odb
 equivalence: $(FLOW)/equivalence.pass
 picture: $(FLOW)/place.png
 
+# A configuration can have synthesis gate the clocks of enables shared by SYNTH_CLOCK_GATE_BITS bits.
+SYNTH_CLOCK_GATE_BITS ?=
+
 $(FLOW)/synth.sum: FORCE
-	$(call input_sum,$(DESIGN_JSON) $(RTL) $(CONSTRAINTS) $(SYNTH_FILES),$(SYNTH_VERSION) $(SYNTHESIZE) $(SYNTH_THREADS))
+	$(call input_sum,$(DESIGN_JSON) $(RTL) $(CONSTRAINTS) $(SYNTH_FILES),$(SYNTH_VERSION) $(SYNTHESIZE) $(SYNTH_THREADS)$(if $(SYNTH_CLOCK_GATE_BITS), SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS)))
 
 $(FLOW)/synth/$(TOP).v: $(FLOW)/synth.sum
 	@rm -rf $(FLOW)/synth && mkdir -p $(FLOW)/synth
-	$(call run_stage,synth,SYNTH_DIR=$(FLOW)/synth SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL)" SYNTH_SDC=$(FLOW_SDC) $(SYNTHESIZE))
+	$(call run_stage,synth,SYNTH_DIR=$(FLOW)/synth SYNTH_THREADS=$(SYNTH_THREADS) RTL_FILES="$(RTL)" SYNTH_SDC=$(FLOW_SDC) \
+	  SYNTH_CLOCK_GATE_BITS=$(SYNTH_CLOCK_GATE_BITS) $(SYNTHESIZE))
 
 $(FLOW)/floorplan.sum: FORCE | $(FLOW)/synth/$(TOP).v
 	$(call input_sum,$(FLOW)/synth/$(TOP).v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/power_grid.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES) $(FLOOR_ABSTRACT) \
@@ -127,14 +131,14 @@ gds: $(FLOW)/final/$(TOP).gds
 
 # A configuration can set the clock tree, the hold margins and the power recovery, and the stages
 # read these from the environment. They go into the stages' sums only when set.
-CTS_SETTINGS = $(strip $(foreach name,CTS_LEAF_SLEW CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_SPAN CTS_BUFFERS \
-  CTS_LATENCY_SS CTS_LATENCY_FF CTS_HOLD_MARGIN CTS_HOLD_PORT_MARGIN,$(if $($(name)),$(name)=$($(name)))))
-ROUTE_SETTINGS = $(strip $(foreach name,POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN,$(if $($(name)),$(name)=$($(name)))))
-export CTS_LEAF_SLEW CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_SPAN CTS_BUFFERS CTS_LATENCY_SS CTS_LATENCY_FF CTS_HOLD_MARGIN \
-  CTS_HOLD_PORT_MARGIN POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN
+CTS_SETTINGS = $(strip $(foreach name,CTS_LEAF_SLEW CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_SPAN CTS_BUFFER_DISTANCE CTS_BUFFERS \
+  CTS_LATENCY_SS CTS_LATENCY_FF CTS_HOLD_MARGIN CTS_HOLD_PORT_MARGIN SCAN_ORDER,$(if $($(name)),$(name)=$($(name)))))
+ROUTE_SETTINGS = $(strip $(foreach name,POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN HOLD_MEND,$(if $($(name)),$(name)=$($(name)))))
+export CTS_LEAF_SLEW CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_SPAN CTS_BUFFER_DISTANCE CTS_BUFFERS CTS_LATENCY_SS CTS_LATENCY_FF CTS_HOLD_MARGIN SCAN_ORDER \
+  CTS_HOLD_PORT_MARGIN POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN HOLD_MEND
 
 $(FLOW)/cts.sum: FORCE | $(FLOW)/place.odb
-	$(call input_sum,$(FLOW)/place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)))
+	$(call input_sum,$(FLOW)/place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl $(if $(SCAN_ORDER),flow/scan_order.tcl) flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)))
 
 $(FLOW)/cts.odb: $(FLOW)/cts.sum
 	$(call run_stage,cts,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/cts.tcl)
@@ -146,7 +150,7 @@ $(FLOW)/decap.odb: $(FLOW)/decap.sum
 	$(call run_stage,decap,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/decap.tcl)
 
 $(FLOW)/route.sum: FORCE | $(ROUTE_START)
-	$(call input_sum,$(ROUTE_START) flow/setup.tcl flow/reports.tcl flow/route.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(ROUTE_SETTINGS), $(ROUTE_SETTINGS)))
+	$(call input_sum,$(ROUTE_START) flow/setup.tcl flow/reports.tcl flow/route.tcl $(if $(POWER_RECOVERY),flow/downsize.tcl) flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(ROUTE_SETTINGS), $(ROUTE_SETTINGS)))
 
 $(FLOW)/route.odb: $(FLOW)/route.sum
 	$(call run_stage,route,ROUTE_START=$(ROUTE_START) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/route.tcl)
@@ -188,8 +192,24 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 
 # Release 1.0 is built and signed off first, then the ECO on its database, under its own configuration.
 # The 900 ps grade follows, from its own synthesis, and then its metal ECO on its final database.
-signoff: signoff-command signoff-checks eco-signoff-command eco-signoff-checks fast-signoff-command fast-signoff-checks \
-  metal-signoff-command metal-signoff-checks compact-signoff-command compact-signoff-checks
+# The six configurations run in two streams side by side, each at the pinned thread counts: release 1.0,
+# its ECO and the compact derivative in one, and the 900 ps grade, its metal ECO and the low-power
+# revision in the other. The copies of the sources are made first, since both streams read them.
+SIGNOFF_STREAMS ?= 2
+SIGNOFF_KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),-k)
+
+signoff:
+	$(MAKE) eco-source fast-source metal-source compact-source
+	$(MAKE) -j $(SIGNOFF_STREAMS) --output-sync=line signoff-stream-970 signoff-stream-900
+
+.PHONY: signoff-stream-970 signoff-stream-900
+signoff-stream-970:
+	$(MAKE) $(SIGNOFF_KEEP_GOING) signoff-command signoff-checks eco-signoff-command eco-signoff-checks \
+	  compact-signoff-command compact-signoff-checks
+
+signoff-stream-900:
+	$(MAKE) $(SIGNOFF_KEEP_GOING) fast-signoff-command fast-signoff-checks metal-signoff-command metal-signoff-checks \
+	  low-power-signoff-command low-power-signoff-checks
 
 signoff-command: $(FLOW)/final/$(TOP).gds views
 	$(call run_stage,signoff,signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS))
@@ -285,7 +305,7 @@ early: $(FLOW)/place.odb
 
 check-floorplan: $(FLOW)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --floorplan $(FLOW)/floorplan.def --placed $(FLOW)/place.def --flow flow \
-	  --plan $(or $(FLOOR_PLAN),release)
+	  --plan $(or $(FLOOR_CHECK_PLAN),$(FLOOR_PLAN),release)
 
 # release 1.1 ECO
 # The release 1.0 sources stay as they are. The patches in eco/ go onto a copy of the RTL, the model
@@ -585,6 +605,7 @@ metal-signoff-checks: metal-gds metal-views
 
 # own checks
 include scripts/checks.mk
+include scripts/power.mk
 
 # continuous integration
 # The testbench, coverage and mutants run on the RTL, and the flow runs through placement. Each
@@ -723,23 +744,29 @@ LOW_POWER_SIGNOFF_OUT ?= build/signoff_low_power
 LOW_POWER_CHECKS ?= build/checks/low_power
 LOW_POWER_TREE = CTS_LEAF_SLEW=$(LOW_POWER_LEAF_SLEW) CTS_SINK_SLEW=$(LOW_POWER_SINK_SLEW) \
   CTS_CLUSTER_SIZE=$(LOW_POWER_CLUSTER_SIZE) CTS_BUFFERS='$(LOW_POWER_BUFFERS)' CTS_LATENCY_SS=$(LOW_POWER_LATENCY_SS) CTS_LATENCY_FF=$(LOW_POWER_LATENCY_FF) \
-  CTS_HOLD_MARGIN=$(LOW_POWER_CTS_HOLD_MARGIN) CTS_HOLD_PORT_MARGIN=$(LOW_POWER_PORT_HOLD_MARGIN) \
-  POWER_RECOVERY=1 HOLD_MARGIN=$(LOW_POWER_HOLD_MARGIN) HOLD_PORT_MARGIN=$(LOW_POWER_PORT_HOLD_MARGIN)
-LOW_POWER_LEAF_SLEW ?= 50
-LOW_POWER_SINK_SLEW ?= 70
+  CTS_HOLD_MARGIN=$(LOW_POWER_CTS_HOLD_MARGIN) CTS_HOLD_PORT_MARGIN=$(LOW_POWER_PORT_HOLD_MARGIN) SCAN_ORDER=leaves \
+  POWER_RECOVERY=1 HOLD_MEND=1 HOLD_MARGIN=$(LOW_POWER_HOLD_MARGIN) HOLD_PORT_MARGIN=$(LOW_POWER_PORT_HOLD_MARGIN)
+LOW_POWER_CLOCK_GATE_BITS ?=
+LOW_POWER_LEAF_SLEW ?= 45
+LOW_POWER_SINK_SLEW ?= 65
 LOW_POWER_CLUSTER_SIZE ?= 32
 LOW_POWER_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+# The compact derivative's mean clk arrival: 306.8 and 187.8 ps at its clock tree stage, and 291.2 and
+# 177.6 ps by the layout measurements on its final layout with the sign-off's parasitics.
 LOW_POWER_LATENCY_SS ?= 306.8
 LOW_POWER_LATENCY_FF ?= 187.8
+LOW_POWER_MEASURE_SS ?= 291.2
+LOW_POWER_MEASURE_FF ?= 177.6
 LOW_POWER_CTS_HOLD_MARGIN ?= 10
 LOW_POWER_HOLD_MARGIN ?= 15
 LOW_POWER_PORT_HOLD_MARGIN ?= 15
 LOW_POWER_SETTINGS = $(subst $(COMPACT)/flow,$(LOW_POWER)/flow,$(subst $(COMPACT)/views,$(LOW_POWER)/views,$(filter-out \
   SIGNOFF_CONFIG=% SIGNOFF_OUT=% EARLY_OUT=% IR_HALF_CONFIG=% IR_HALF_OUT=% XPROP_NETLIST_OUT=% SCAN_OUT=% MEASURE_LOG=% \
   CHECK_VIEWS=% ROUTE_PICTURE=%,$(COMPACT_SETTINGS)))) \
-  $(LOW_POWER_TREE) \
+  $(LOW_POWER_TREE) SYNTH_CLOCK_GATE_BITS=$(LOW_POWER_CLOCK_GATE_BITS) FLOOR_CHECK_PLAN=low_power \
   SIGNOFF_CONFIG=signoff/pricing_engine_low_power.toml SIGNOFF_OUT=$(LOW_POWER_SIGNOFF_OUT) EARLY_OUT=build/signoff_low_power_early \
   XPROP_NETLIST_OUT=$(LOW_POWER_CHECKS)/xprop_netlist SCAN_OUT=$(LOW_POWER_CHECKS)/scan MEASURE_LOG=$(LOW_POWER_CHECKS)/measure.log \
+  MEASURE_LATENCY_SS=$(LOW_POWER_MEASURE_SS) MEASURE_LATENCY_FF=$(LOW_POWER_MEASURE_FF) \
   CHECK_VIEWS=$(LOW_POWER_CHECKS)/views ROUTE_PICTURE=runs/low_power_layout.png
 
 .PHONY: low-power-signoff-command low-power-signoff-checks low-power-commit-views

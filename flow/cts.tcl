@@ -37,8 +37,14 @@ set tree_options [list -max_skew 30 -max_sink_slew [setting CTS_SINK_SLEW 60] \
   -root_buf BUFx16f_ASAP7_75t_L]
 if {[setting CTS_LEAF_SLEW ""] ne ""} { lappend tree_options -max_slew $::env(CTS_LEAF_SLEW) }
 if {[setting CTS_CLUSTER_SPAN ""] ne ""} { lappend tree_options -sink_clustering_max_diameter $::env(CTS_CLUSTER_SPAN) }
+if {[setting CTS_BUFFER_DISTANCE ""] ne ""} { lappend tree_options -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) }
 puts "Clock tree: building the trees of clk and ring_clk with $tree_options"
 clock_tree_synthesis {*}$tree_options
+
+# order the scan chains by the tree's leaves
+# A configuration can re-stitch the chains so that neighbours on a chain share a leaf of the tree,
+# which leaves their shift hops little skew to pad.
+if {[setting SCAN_ORDER ""] eq "leaves"} { source [file join [file dirname [info script]] scan_order.tcl] }
 
 # hold the spare flops
 # The tree builder stops on a sink that is dont_touch, so the spares stage leaves its flops free and
@@ -99,7 +105,7 @@ if {[dict get $latency_targets ss] ne "" && [dict get $latency_targets ff] ne ""
   set gap [latency_gap]
   while {$root_delays < 8} {
     set best ""
-    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L} {
+    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
       set buffer [insert_buffer -buffer_cell $cell -net clk -buffer_name clock_root_delay -net_name clock_root_delayed]
       estimate_parasitics -placement
       set trial [latency_gap]

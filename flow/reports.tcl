@@ -101,3 +101,36 @@ proc loosen_port_hold {} {
   set_clock_uncertainty -hold -from [get_clocks ring_clk] -to [get_clocks clk] 8
   read_modes
 }
+
+# Pad the hold endpoints that the repair left under the margin
+# The repair leaves an endpoint where the buffers that it would add cost setup that it cannot win
+# back, as on the path from scan_in[0] into the ring domain's first flop. Each such endpoint gets
+# buffers in front of its pin, one at a time, as long as setup keeps the given slack. Returns the
+# count of buffers added.
+proc mend_hold {margin setup_floor} {
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1 \
+      -unique_paths_to_endpoint]
+    if {![llength $ends]} break
+    set changed 0
+    foreach end $ends {
+      set pin [get_property $end endpoint]
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      lassign [$inst getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name hold_mend -net_name hold_mend]
+      if {[sta::worst_slack -max] < $setup_floor} {
+        remove_buffers $buffer
+        continue
+      }
+      incr added
+      incr changed
+    }
+    if {!$changed} break
+  }
+  puts [format "Routing: %d buffers added in front of hold endpoints under %.1f ps, hold WNS %.1f ps" \
+    $added $margin [sta::worst_slack -min]]
+  return $added
+}

@@ -56,7 +56,8 @@ repair_timing -setup -setup_margin 5
 # which then pads what the smaller cells leave. Threshold voltages are left to the leakage recovery.
 if {[setting POWER_RECOVERY 0]} {
   puts "Routing: power recovery on the global routes"
-  repair_timing -recover_power 100 -setup_margin 10 -skip_vt_swap
+  source [file join [file dirname [info script]] downsize.tcl]
+  repair_design
   report_scenes "Routing: power recovered"
 }
 
@@ -67,6 +68,7 @@ if {$port_margin > $hold_margin} {
   tighten_port_hold [expr {$port_margin - $hold_margin}]
 }
 repair_timing -hold -hold_margin $hold_margin
+if {[setting HOLD_MEND 0]} { mend_hold $hold_margin 5 }
 if {$port_margin > $hold_margin} { loosen_port_hold }
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repaired.rpt

@@ -34,3 +34,25 @@ foreach inst [$block getInsts] {
 # stop on flops without a twin
 if {[llength $plain]} { error "Scan swap: [llength $plain] flops have no scan twin: [lrange $plain 0 9]" }
 puts "Scan swap: $swapped flops swapped to SDFH"
+
+# open the clock gates that synthesis adds in shift
+# Synthesis ties the test enable of the clock gates that it infers low. Joined to scan_en, each gate
+# passes the clock in shift, as the gates of the RTL do, so that its registers shift.
+set opened 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  set net [$enable getNet]
+  if {$net eq "NULL" || [$net getName] eq "scan_en"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+  }
+  if {$driver eq "" || ![string match TIELO* [$driver getName]]} {
+    error "Scan swap: the test enable of clock gate [$inst getName] is on [$net getName], neither scan_en nor a tie"
+  }
+  $enable disconnect
+  $enable connect $scan_enable
+  incr opened
+}
+puts "Scan swap: $opened inferred clock gates opened by scan_en in shift"

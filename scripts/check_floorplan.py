@@ -10,6 +10,7 @@ from collections import defaultdict
 
 UTILIZATION = 0.54
 UTILIZATION_TOLERANCE = 0.01
+HELD_OUTLINE = False
 CHAINS = 16
 HALO = 2.0
 CHANNEL = 12.0
@@ -151,9 +152,15 @@ def check_floorplan(design, sizes, failures):
     cell_area = sum(sizes[master][0] * sizes[master][1] for name, (master, _) in design.components.items()
                     if name not in macros and master in sizes)
     utilization = (macro_area + cell_area) / core_area
-    failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization {100 * utilization:.1f}% at the floorplan (target {100 * UTILIZATION:.0f}% +- "
-                   f"{100 * UTILIZATION_TOLERANCE:.0f}), core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
+    if HELD_OUTLINE:
+        failures.check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                       f"utilization {100 * utilization:.1f}% at the floorplan (at most {100 * UTILIZATION:.0f}% + "
+                       f"{100 * UTILIZATION_TOLERANCE:.0f} on the held outline), core {core[2] - core[0]:.2f} x "
+                       f"{core[3] - core[1]:.2f} um")
+    else:
+        failures.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                       f"utilization {100 * utilization:.1f}% at the floorplan (target {100 * UTILIZATION:.0f}% +- "
+                       f"{100 * UTILIZATION_TOLERANCE:.0f}), core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um")
     die = design.die
     aspect = (die[2] - die[0]) / (die[3] - die[1])
     failures.check(abs(aspect - 1.4) <= 0.005, f"outline {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
@@ -441,17 +448,19 @@ def main():
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the ASAP7 cells and the three macros)")
     parser.add_argument("--move-pin", metavar="PIN",
                         help="move this pin onto the west edge before checking, to see the check fail")
-    parser.add_argument("--plan", choices=["release", "compact"], default="release",
-                        help="floorplan plan: release 1.0's, or the compact derivative's")
+    parser.add_argument("--plan", choices=["release", "compact", "low_power"], default="release",
+                        help="floorplan plan: release 1.0's, the compact derivative's, or the low-power revision's")
     parser.add_argument("--pin-order", default="views/pricing_engine.lef",
                         help="abstract whose pin order the compact plan keeps")
     args = parser.parse_args()
 
-    # The compact derivative starts at 70% and its macro row at 14 um.
-    global UTILIZATION, ROW_START
-    if args.plan == "compact":
+    # The compact derivative starts at 70% and its macro row at 14 um. The low-power revision keeps that
+    # outline, and its synthesis may fill less of it.
+    global UTILIZATION, ROW_START, HELD_OUTLINE
+    if args.plan in ("compact", "low_power"):
         UTILIZATION = 0.70
         ROW_START = 14.0
+    HELD_OUTLINE = args.plan == "low_power"
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     lefs = args.lef or ([os.path.join(platform, f"asap7sc7p5t_28_{flavor}_1x_220121a.lef") for flavor in "R L SL".split()]
@@ -477,7 +486,7 @@ def main():
     check_macros(placed, sizes, failures)
     check_keepouts(placed, sizes, failures)
     check_pins(placed, failures)
-    if args.plan == "compact":
+    if args.plan in ("compact", "low_power"):
         check_pin_order(placed, args.pin_order, failures)
     check_layers(placed, args.flow, failures)
     check_chains(placed, directions, failures)

@@ -33,7 +33,8 @@ measure:
 	@test -n "$(CHECK_DEF)" || { echo "FAIL: no placed DEF in $(FLOW)"; echo "0 passed, 1 failed"; exit 1; }
 	@mkdir -p $(dir $(MEASURE_LOG))
 	MEASURE_DEF=$(CHECK_DEF) MEASURE_SDC=$(MEASURE_SDC) MEASURE_SPEF_SS=$(MEASURE_SPEF_SS) \
-	  MEASURE_SPEF_FF=$(MEASURE_SPEF_FF) $(MEASURE_TOOL) scripts/measure.tcl 2>&1 | tee $(MEASURE_LOG)
+	  MEASURE_SPEF_FF=$(MEASURE_SPEF_FF) MEASURE_LATENCY_SS=$(MEASURE_LATENCY_SS) MEASURE_LATENCY_FF=$(MEASURE_LATENCY_FF) \
+	  $(MEASURE_TOOL) scripts/measure.tcl 2>&1 | tee $(MEASURE_LOG)
 
 # Hand-off views against the final layout
 # Each part reads the views in CHECKED_VIEWS and the final database, and none rebuilds them, so

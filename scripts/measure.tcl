@@ -280,6 +280,20 @@ if {[lsearch [dict values $built] 1] >= 0} {
       lappend clock_rows [list $clock $corner $earliest $latest $skew]
     }
   }
+
+  # mean clk latency against a reference layout
+  # A layout that takes another's place on the chip keeps its mean clk arrival within 5 ps of the
+  # other's at each corner, because the chip is balanced to it.
+  foreach corner {ss ff} {
+    set mean [mean_clock_arrival clk $corner]
+    dict set means $corner $mean
+    set variable MEASURE_LATENCY_[string toupper $corner]
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+      set reference $::env($variable)
+      verdict "mean clk latency at [string toupper $corner] within 5 ps of $reference ps" \
+        [expr {abs($mean - $reference) <= 5.0}] [format "%.1f ps" $mean]
+    }
+  }
 }
 
 # table
@@ -305,6 +319,11 @@ foreach clock $clocks {
 foreach row $clock_rows {
   lassign $row clock corner earliest latest skew
   puts [format "%-34s %s to %s ps, skew %s ps" "$clock latency at [string toupper $corner]" $earliest $latest $skew]
+}
+if {[info exists means]} {
+  dict for {corner mean} $means {
+    puts [format "%-34s %.1f ps" "clk mean latency at [string toupper $corner]" $mean]
+  }
 }
 puts ""
 

@@ -17,7 +17,7 @@ def section(text, name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("fault", choices=["all-slvt", "move-pin"])
+    parser.add_argument("fault", choices=["all-slvt", "move-pin", "fast-clock"])
     parser.add_argument("--pin", default="quote_valid")
     arguments = parser.parse_args()
 
@@ -32,6 +32,16 @@ def main():
             sys.exit("damage: no RVT or LVT cell found")
         text = text[:start] + components + text[end:]
         print(f"damage: {count} cells moved to SLVT", flush=True)
+
+    # give the clock tree's buffers their SLVT twins, which moves the clock's latency
+    elif arguments.fault == "fast-clock":
+        start, end = section(text, "COMPONENTS")
+        components, count = re.subn(r"^(\s*- (?:clkbuf|clock_root)\S* BUF\w+_ASAP7_75t_)(R|L)\b", r"\1SL",
+                                    text[start:end], flags=re.M)
+        if count == 0:
+            sys.exit("damage: no clock tree buffer found")
+        text = text[:start] + components + text[end:]
+        print(f"damage: {count} clock tree buffers moved to SLVT", flush=True)
 
     # move one pin onto the west edge of the die, keeping its height and layer
     else:
