@@ -43,3 +43,50 @@ hold-classes:
 	$(PYTHON) scripts/hold_classes.py $(foreach signoff,$(HOLD_TRACE_SIGNOFFS),--trace $(notdir $(signoff)) \
 	  $(HOLD_TRACE_OUT)/$(notdir $(signoff))_holds_$(HOLD_TRACE_CORNER).tsv $(HOLD_TRACE_OUT)/$(notdir $(signoff))_hops_$(HOLD_TRACE_CORNER).tsv \
 	  $(signoff)/power/instances.tsv) | tee $(HOLD_TRACE_OUT)/classes_$(HOLD_TRACE_CORNER).txt
+
+# Hold slack of each class of path at the sign-off's corners, on the sign-off's parasitics, the flow's
+# extraction and its global-route estimates, all under the sign-off's constraints. The functional mode
+# is also timed on the flow's extraction under the flow's own constraints, which leave scan_en free.
+HOLD_CORRELATION_DB ?= $(FLOW)/leakage.odb
+HOLD_CORRELATION_SIGNOFF ?= $(POWER_SIGNOFF_OUT)
+HOLD_CORRELATION_CORNERS ?= ff tt
+HOLD_CORRELATION_COUNT ?= 20
+HOLD_CORRELATION_FUNC_SDC ?= constraints/func.sdc
+HOLD_CORRELATION_SHIFT_SDC ?= constraints/shift.sdc
+HOLD_CORRELATION_OUT ?= build/checks/hold_correlation
+HOLD_CORRELATION_THREADS := 4
+HOLD_CORRELATION_WORK = $(HOLD_CORRELATION_OUT)/$(notdir $(HOLD_CORRELATION_SIGNOFF))
+
+# one session of the correlation script: step, log name, then its variables
+define hold_correlation_run
+	HOLD_CORRELATION_STEP=$(1) HOLD_CORRELATION_DB=$(HOLD_CORRELATION_DB) FLOW_THREADS=$(HOLD_CORRELATION_THREADS) $(3) \
+	  $(PLACE_AND_ROUTE) scripts/hold_correlation.tcl > $(HOLD_CORRELATION_WORK)/$(2).log 2>&1 \
+	  || { tail -n 20 $(HOLD_CORRELATION_WORK)/$(2).log; echo "FAIL: hold correlation $(2) of $(HOLD_CORRELATION_DB) did not run"; exit 1; }; \
+	  grep "^Hold correlation" $(HOLD_CORRELATION_WORK)/$(2).log | grep -v "endpoints$$"
+endef
+
+.PHONY: hold-correlation
+hold-correlation:
+	@mkdir -p $(HOLD_CORRELATION_WORK)
+	@$(call hold_correlation_run,estimate,estimate,HOLD_CORRELATION_OUT=$(HOLD_CORRELATION_WORK))
+	@for corner in $(HOLD_CORRELATION_CORNERS); do \
+	  spef=$(HOLD_CORRELATION_SIGNOFF)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+	  for mode in func shift; do \
+	    sdc=$$([ $$mode = func ] && echo $(HOLD_CORRELATION_FUNC_SDC) || echo $(HOLD_CORRELATION_SHIFT_SDC)); \
+	    for source in signoff extracted global guides flow; do \
+	      [ $$source = flow ] && [ $$mode = shift ] && continue; \
+	      case $$source in \
+	        signoff) wires=$$spef ;; \
+	        extracted) wires=extract ;; \
+	        flow) wires=extract; sdc=$(FLOW_SDC) ;; \
+	        *) wires=$(HOLD_CORRELATION_WORK)/$$source.spef ;; \
+	      esac; \
+	      name=$${corner}_$${mode}_$$source; \
+	      $(call hold_correlation_run,timing,$$name,HOLD_CORRELATION_CORNER=$$corner HOLD_CORRELATION_MODE=$$mode \
+	        HOLD_CORRELATION_WIRES=$$wires HOLD_CORRELATION_SDC=$$sdc HOLD_CORRELATION_TABLE=$(HOLD_CORRELATION_WORK)/$$name.tsv) \
+	        || exit 1; \
+	    done; \
+	  done; \
+	done
+	$(PYTHON) scripts/hold_correlation.py --signoff $(HOLD_CORRELATION_SIGNOFF) --work $(HOLD_CORRELATION_WORK) \
+	  --corners $(HOLD_CORRELATION_CORNERS) --count $(HOLD_CORRELATION_COUNT) | tee $(HOLD_CORRELATION_WORK)/table.txt
