@@ -95,7 +95,7 @@ $(FLOW)/global.odb: $(FLOW)/global.sum
 	$(call run_stage,global,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/global.tcl)
 
 $(FLOW)/spares.sum: FORCE | $(FLOW)/global.odb
-	$(call input_sum,$(FLOW)/global.odb flow/setup.tcl flow/spares.tcl $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(FLOW)/global.odb flow/setup.tcl flow/reports.tcl flow/spares.tcl $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(SPARE_CLOCK), SPARE_CLOCK=$(SPARE_CLOCK)))
 
 $(FLOW)/spares.odb: $(FLOW)/spares.sum
 	$(call run_stage,spares,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/spares.tcl)
@@ -135,7 +135,7 @@ CTS_SETTINGS = $(strip $(foreach name,CTS_LEAF_SLEW CTS_SINK_SLEW CTS_CLUSTER_SI
   CTS_LATENCY_SS CTS_LATENCY_FF CTS_HOLD_MARGIN CTS_HOLD_PORT_MARGIN SCAN_ORDER,$(if $($(name)),$(name)=$($(name)))))
 ROUTE_SETTINGS = $(strip $(foreach name,POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN HOLD_MEND,$(if $($(name)),$(name)=$($(name)))))
 export CTS_LEAF_SLEW CTS_SINK_SLEW CTS_CLUSTER_SIZE CTS_CLUSTER_SPAN CTS_BUFFER_DISTANCE CTS_BUFFERS CTS_LATENCY_SS CTS_LATENCY_FF CTS_HOLD_MARGIN SCAN_ORDER \
-  CTS_HOLD_PORT_MARGIN POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN HOLD_MEND
+  CTS_HOLD_PORT_MARGIN POWER_RECOVERY HOLD_MARGIN HOLD_PORT_MARGIN HOLD_MEND SPARE_CLOCK LEAKAGE_SETUP_MARGIN
 
 $(FLOW)/cts.sum: FORCE | $(FLOW)/place.odb
 	$(call input_sum,$(FLOW)/place.odb flow/setup.tcl flow/reports.tcl flow/cts.tcl $(if $(SCAN_ORDER),flow/scan_order.tcl) flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(CTS_SETTINGS), $(CTS_SETTINGS)))
@@ -157,7 +157,7 @@ $(FLOW)/route.odb: $(FLOW)/route.sum
 
 # The leakage recovery writes the final DEF and netlist, which the stream, sign-off and views read.
 $(FLOW)/leakage.sum: FORCE | $(FLOW)/route.odb
-	$(call input_sum,$(FLOW)/route.odb flow/setup.tcl flow/reports.tcl flow/leakage.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS))
+	$(call input_sum,$(FLOW)/route.odb flow/setup.tcl flow/reports.tcl flow/leakage.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(LEAKAGE_SETUP_MARGIN), LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN)))
 
 $(FLOW)/leakage.odb: $(FLOW)/leakage.sum
 	$(call run_stage,leakage,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/leakage.tcl)
@@ -612,7 +612,7 @@ include scripts/power.mk
 # check stops the run on a failure; items listed in signoff/pending leave the verdict open. The copies
 # of the sources are made first, and the flows and the five configurations' sign-off runs then go
 # side by side, each in its own folder, to keep CI within 15 minutes.
-CI_PARTS := ci-flow ci-fast ci-compact ci-function ci-eco ci-fast-function ci-metal ci-compact-function
+CI_PARTS := ci-flow ci-fast ci-compact ci-low-power ci-function ci-eco ci-fast-function ci-metal ci-compact-function
 CI_JOBS ?= 8
 
 .PHONY: ci $(CI_PARTS)
@@ -744,26 +744,33 @@ LOW_POWER_SIGNOFF_OUT ?= build/signoff_low_power
 LOW_POWER_CHECKS ?= build/checks/low_power
 LOW_POWER_TREE = CTS_LEAF_SLEW=$(LOW_POWER_LEAF_SLEW) CTS_SINK_SLEW=$(LOW_POWER_SINK_SLEW) \
   CTS_CLUSTER_SIZE=$(LOW_POWER_CLUSTER_SIZE) CTS_BUFFERS='$(LOW_POWER_BUFFERS)' CTS_LATENCY_SS=$(LOW_POWER_LATENCY_SS) CTS_LATENCY_FF=$(LOW_POWER_LATENCY_FF) \
-  CTS_HOLD_MARGIN=$(LOW_POWER_CTS_HOLD_MARGIN) CTS_HOLD_PORT_MARGIN=$(LOW_POWER_PORT_HOLD_MARGIN) SCAN_ORDER=leaves \
+  CTS_HOLD_MARGIN=$(LOW_POWER_CTS_HOLD_MARGIN) CTS_HOLD_PORT_MARGIN=$(LOW_POWER_CTS_PORT_HOLD_MARGIN) SCAN_ORDER=leaves \
   POWER_RECOVERY=1 HOLD_MEND=1 HOLD_MARGIN=$(LOW_POWER_HOLD_MARGIN) HOLD_PORT_MARGIN=$(LOW_POWER_PORT_HOLD_MARGIN)
 LOW_POWER_CLOCK_GATE_BITS ?=
+LOW_POWER_LEAKAGE_MARGIN ?= 10
 LOW_POWER_LEAF_SLEW ?= 45
 LOW_POWER_SINK_SLEW ?= 65
 LOW_POWER_CLUSTER_SIZE ?= 32
 LOW_POWER_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
-# The compact derivative's mean clk arrival: 306.8 and 187.8 ps at its clock tree stage, and 291.2 and
-# 177.6 ps by the layout measurements on its final layout with the sign-off's parasitics.
-LOW_POWER_LATENCY_SS ?= 306.8
-LOW_POWER_LATENCY_FF ?= 187.8
+# The compact derivative's mean clk arrival is 292.7 and 177.7 ps on the routing stage's extraction, and
+# 291.2 and 177.6 ps by the layout measurements on its final layout with the sign-off's parasitics. This
+# tree's extraction reads 2.5 and 1.9 ps under its clock tree stage's estimate, against 14.1 and 10.1 ps
+# for the compact derivative's tree of more levels, so the root is padded to 295.2 and 179.6 ps there.
+LOW_POWER_LATENCY_SS ?= 295.2
+LOW_POWER_LATENCY_FF ?= 179.6
 LOW_POWER_MEASURE_SS ?= 291.2
 LOW_POWER_MEASURE_FF ?= 177.6
 LOW_POWER_CTS_HOLD_MARGIN ?= 10
-LOW_POWER_HOLD_MARGIN ?= 15
-LOW_POWER_PORT_HOLD_MARGIN ?= 15
+LOW_POWER_CTS_PORT_HOLD_MARGIN ?= 15
+# Hold margins on the global routes by class (run record Hold correlation): 16.5 ps covers the scan
+# hops, the largest class, and the functional paths' 8 ps; the ports and the heads and tails of the
+# chains keep 30.5 ps.
+LOW_POWER_HOLD_MARGIN ?= 16.5
+LOW_POWER_PORT_HOLD_MARGIN ?= 30.5
 LOW_POWER_SETTINGS = $(subst $(COMPACT)/flow,$(LOW_POWER)/flow,$(subst $(COMPACT)/views,$(LOW_POWER)/views,$(filter-out \
   SIGNOFF_CONFIG=% SIGNOFF_OUT=% EARLY_OUT=% IR_HALF_CONFIG=% IR_HALF_OUT=% XPROP_NETLIST_OUT=% SCAN_OUT=% MEASURE_LOG=% \
   CHECK_VIEWS=% ROUTE_PICTURE=%,$(COMPACT_SETTINGS)))) \
-  $(LOW_POWER_TREE) SYNTH_CLOCK_GATE_BITS=$(LOW_POWER_CLOCK_GATE_BITS) FLOOR_CHECK_PLAN=low_power \
+  $(LOW_POWER_TREE) SYNTH_CLOCK_GATE_BITS=$(LOW_POWER_CLOCK_GATE_BITS) SPARE_CLOCK=gated LEAKAGE_SETUP_MARGIN=$(LOW_POWER_LEAKAGE_MARGIN) FLOOR_CHECK_PLAN=low_power \
   SIGNOFF_CONFIG=signoff/pricing_engine_low_power.toml SIGNOFF_OUT=$(LOW_POWER_SIGNOFF_OUT) EARLY_OUT=build/signoff_low_power_early \
   XPROP_NETLIST_OUT=$(LOW_POWER_CHECKS)/xprop_netlist SCAN_OUT=$(LOW_POWER_CHECKS)/scan MEASURE_LOG=$(LOW_POWER_CHECKS)/measure.log \
   MEASURE_LATENCY_SS=$(LOW_POWER_MEASURE_SS) MEASURE_LATENCY_FF=$(LOW_POWER_MEASURE_FF) \
@@ -786,3 +793,13 @@ low-power-commit-views: $(COMPACT_DESIGN_JSON)
 	$(MAKE) views $(LOW_POWER_SETTINGS)
 	@mkdir -p views/low_power
 	cp $(LOW_POWER)/views/$(TOP).lef $(LOW_POWER)/views/$(TOP)_ss.lib $(LOW_POWER)/views/$(TOP)_ff.lib views/low_power/
+
+# The low-power revision: its lock, and its flow through placement, which differs from the compact
+# derivative's from synthesis on, with the floorplan check of its held outline, the equivalence proof
+# and the early sign-off. Its description and testbench are the compact derivative's.
+ci-low-power:
+	signoff run signoff/pricing_engine_low_power.toml --only lock --out build/signoff_ci_low_power
+	$(MAKE) low-power-place
+	$(MAKE) low-power-check-floorplan
+	$(MAKE) low-power-equivalence
+	$(MAKE) low-power-early

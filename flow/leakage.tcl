@@ -103,7 +103,8 @@ puts "Leakage: [llength $candidates] SLVT and LVT cells may change flavor"
 # and whose hold slack stays at the floor, then times again and puts back the cells of this pass that
 # fell below either. A cell that was put back is not tried again. The guard falls from pass to pass,
 # so cells with much slack go first and the tight paths see few changes at once.
-set setup_margin 15.0
+# A configuration can set the setup margin, 15 ps by default.
+set setup_margin [setting LEAKAGE_SETUP_MARGIN 15.0]
 set hold_floor [expr {min($hold_start, 10.0)}]
 set frozen [dict create]
 foreach guard {200 100 60 30 15 5 0 0} {

@@ -51,6 +51,26 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 
+set hold_margin [setting HOLD_MARGIN 15]
+set port_margin [setting HOLD_PORT_MARGIN $hold_margin]
+proc repair_hold {hold_margin port_margin} {
+  if {$port_margin > $hold_margin} {
+    puts "Routing: hold margin $hold_margin ps between registers and $port_margin ps on port paths and the lockup crossing"
+    tighten_port_hold [expr {$port_margin - $hold_margin}]
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  if {[setting HOLD_MEND 0]} { mend_hold $hold_margin 5 }
+  if {$port_margin > $hold_margin} { loosen_port_hold }
+}
+
+# The setup repair is taken back where it costs hold that is already short, so hold is repaired
+# first where setup stays missed, and setup again after it.
+if {[setting HOLD_MEND 0] && [sta::worst_slack -max] < 0} {
+  puts [format "Routing: setup WNS %.1f ps after its repair, so hold is repaired first" [sta::worst_slack -max]]
+  repair_hold $hold_margin $port_margin
+  repair_timing -setup -setup_margin 5
+}
+
 # recover power off the critical paths
 # Cells with slack beyond the margin are sized down for switching power, ahead of the hold repair,
 # which then pads what the smaller cells leave. Threshold voltages are left to the leakage recovery.
@@ -61,15 +81,7 @@ if {[setting POWER_RECOVERY 0]} {
   report_scenes "Routing: power recovered"
 }
 
-set hold_margin [setting HOLD_MARGIN 15]
-set port_margin [setting HOLD_PORT_MARGIN $hold_margin]
-if {$port_margin > $hold_margin} {
-  puts "Routing: hold margin $hold_margin ps between registers and $port_margin ps on port paths and the lockup crossing"
-  tighten_port_hold [expr {$port_margin - $hold_margin}]
-}
-repair_timing -hold -hold_margin $hold_margin
-if {[setting HOLD_MEND 0]} { mend_hold $hold_margin 5 }
-if {$port_margin > $hold_margin} { loosen_port_hold }
+repair_hold $hold_margin $port_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -1,6 +1,7 @@
 # Spare cells
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] reports.tcl]
 
 read_db $build/global.odb
 
@@ -93,6 +94,41 @@ foreach key [lsort -dictionary [dict keys $tiles]] {
 # Inputs go to the cluster's tie cell. Spare flops take clk and scan_en and leave SI open, so that the
 # tree reaches them and the scan stitch puts them on the chains with the rest.
 set clock [$block findNet clk]
+
+# list the gated clocks by place
+# A configuration can hang each cluster's spare flops on the gated clock of the nearest register
+# behind one of the RTL's clock gates. The spares then switch only while that gate is open, and in
+# shift every gate is open. An ECO that uses a spare flop moves its clock pin to the clock it needs.
+set gated_clocks {}
+if {[setting SPARE_CLOCK clk] eq "gated"} {
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lassign [$inst getLocation] x y
+        lappend gated_clocks [list $x $y $net]
+        break
+      }
+    }
+  }
+  puts "Spare cells: [llength $gated_clocks] registers behind clock gates to take the spare flops' clocks from"
+}
+proc nearest_gated_clock {x y} {
+  global gated_clocks
+  set best ""
+  set best_distance 1e30
+  foreach entry $gated_clocks {
+    lassign $entry gx gy net
+    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
 set scan_enable [$block findNet scan_en]
 set row_height [expr {round(0.27 * $dbu)}]
 set count 0
@@ -107,6 +143,8 @@ foreach site $sites {
   $tie setPlacementStatus PLACED
   $tie setDoNotTouch 1
   set offset 0
+  set flop_clock $clock
+  if {[llength $gated_clocks]} { set flop_clock [nearest_gated_clock $x $y] }
   foreach {kind master_name copies} $cluster_cells {
     set master [$db findMaster $master_name]
     for {set copy 0} {$copy < $copies} {incr copy} {
@@ -115,7 +153,7 @@ foreach site $sites {
         if {![$iterm isInputSignal]} continue
         set pin [[$iterm getMTerm] getName]
         if {$kind eq "flop" && $pin eq "CLK"} {
-          $iterm connect $clock
+          $iterm connect $flop_clock
         } elseif {$kind eq "flop" && $pin eq "SE"} {
           $iterm connect $scan_enable
         } elseif {$kind eq "flop" && $pin eq "SI"} {
