@@ -754,19 +754,22 @@ LOW_POWER_CLUSTER_SIZE ?= 32
 LOW_POWER_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 # The compact derivative's mean clk arrival is 292.7 and 177.7 ps on the routing stage's extraction, and
 # 291.2 and 177.6 ps by the layout measurements on its final layout with the sign-off's parasitics. This
-# tree's extraction reads 2.5 and 1.9 ps under its clock tree stage's estimate, against 14.1 and 10.1 ps
-# for the compact derivative's tree of more levels, so the root is padded to 295.2 and 179.6 ps there.
-LOW_POWER_LATENCY_SS ?= 295.2
-LOW_POWER_LATENCY_FF ?= 179.6
+# tree's extraction reads 5.7 and 4.9 ps under its clock tree stage's estimate, against 14.1 and 10.1 ps
+# for the compact derivative's tree of more levels. Its SS and FF arrivals cannot both be met by pad
+# cells, so the root is padded to 298.7 and 179.9 ps there, about 3 ps late at SS and 3 ps early at FF.
+LOW_POWER_LATENCY_SS ?= 298.7
+LOW_POWER_LATENCY_FF ?= 179.9
 LOW_POWER_MEASURE_SS ?= 291.2
 LOW_POWER_MEASURE_FF ?= 177.6
 LOW_POWER_CTS_HOLD_MARGIN ?= 10
 LOW_POWER_CTS_PORT_HOLD_MARGIN ?= 15
 # Hold margins on the global routes by class (run record Hold correlation): 16.5 ps covers the scan
-# hops, the largest class, and the functional paths' 8 ps; the ports and the heads and tails of the
-# chains keep 30.5 ps.
+# hops, the largest class, and the functional paths' 8 ps. The ports and the heads and tails of the
+# chains keep the same 16.5 ps, over the 15 ps floor, and not the 30.5 ps that the correlation gives
+# them, because 30.5 ps moved nearly every port arc of the views by more than 5 ps (run record
+# Low-power revision). Port endpoints that the repair leaves under it are mended in front of their pins.
 LOW_POWER_HOLD_MARGIN ?= 16.5
-LOW_POWER_PORT_HOLD_MARGIN ?= 30.5
+LOW_POWER_PORT_HOLD_MARGIN ?= 16.5
 LOW_POWER_SETTINGS = $(subst $(COMPACT)/flow,$(LOW_POWER)/flow,$(subst $(COMPACT)/views,$(LOW_POWER)/views,$(filter-out \
   SIGNOFF_CONFIG=% SIGNOFF_OUT=% EARLY_OUT=% IR_HALF_CONFIG=% IR_HALF_OUT=% XPROP_NETLIST_OUT=% SCAN_OUT=% MEASURE_LOG=% \
   CHECK_VIEWS=% ROUTE_PICTURE=%,$(COMPACT_SETTINGS)))) \

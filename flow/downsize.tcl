@@ -3,7 +3,8 @@
 # Each pass moves every cell one size down whose setup slack exceeds the margin by the pass's guard,
 # then times again and puts back the cells of this pass that fell below the margin. A cell that was
 # put back is not tried again. Only sizes of the same function and flavor that the flow may use are
-# taken, and cells on clock nets, clock gates, registers, ties, spares and the port buffers stay.
+# taken, and cells on clock nets, clock gates, registers, ties, spares and the port buffers stay, as
+# do drivers of more than eight pins, whose slew the extraction reads well over the estimate.
 
 # list the smaller sizes of each master
 set downsize_db [ord::get_db]
@@ -53,11 +54,14 @@ foreach cell [get_cells *] {
   if {[$master isBlock] || [$inst isDoNotTouch] || [regexp {^(TAPCELL|FILLER|DECAP|TIE|ICG|SDF|DFF|DLL)} $name]} continue
   if {[regexp {^(input|output|spare_|clkbuf|clock_root|ring_clock|sram_clock)} [$inst getName]]} continue
   set clock_driver 0
+  set fanout 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} { set clock_driver 1 }
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+    if {[$net getSigType] eq "CLOCK"} { set clock_driver 1 }
+    set fanout [expr {max($fanout, [llength [$net getITerms]] - 1)}]
   }
-  if {$clock_driver || [smaller_master $name] eq ""} continue
+  if {$clock_driver || $fanout > 8 || [smaller_master $name] eq ""} continue
   lappend downsize_candidates $cell
 }
 puts "Routing: [llength $downsize_candidates] cells may be sized down"

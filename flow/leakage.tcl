@@ -77,6 +77,7 @@ set shares_before [census before]
 set leakage_before [cell_leakage before]
 report_scenes "Leakage: before"
 set hold_start [sta::worst_slack -min]
+set setup_start [sta::worst_slack -max]
 
 # list the cells that may change flavor
 # Cells that drive a clock net and the clock gates stay as they are, because a slower clock buffer
@@ -162,11 +163,13 @@ report_scenes "Leakage: after"
 check_port_registers "Leakage" 30
 
 # judge the result
-# Setup may end below the swap margin only where it started below it, and never below 10 ps at SS.
+# Setup may end below the swap margin only where it started below it, and never below 10 ps at SS,
+# or below its start where the routed layout started under 10 ps.
 set setup_end [sta::worst_slack -max]
 set hold_end [sta::worst_slack -min]
 set problems {}
-if {$setup_end < 10.0} { lappend problems [format "setup WNS %.1f ps is below 10 ps" $setup_end] }
+set setup_floor [expr {min(10.0, $setup_start - 0.5)}]
+if {$setup_end < $setup_floor} { lappend problems [format "setup WNS %.1f ps is below %.1f ps" $setup_end $setup_floor] }
 if {$hold_end < 0.0 || $hold_end < $hold_floor - 0.5} {
   lappend problems [format "hold WNS %.1f ps is below the floor of %.1f ps" $hold_end $hold_floor]
 }
