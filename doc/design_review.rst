@@ -257,3 +257,79 @@ fault below is answered in that plan.
      - The outline is fixed right after the first synthesis, committed, and
        never grows after a failed run.
      - ``flow/compact_outline.tcl`` is read by every later floorplan run
+
+Low-power revision review
+-------------------------
+
+The plan of the low-power revision (specification, section Low-power
+revision) was reviewed in the same way before the flow was changed. Each fault
+below is answered in that plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - One hold margin taken from the extraction spread opens the port and
+       chain-head paths. Release 1.4's repair to 15 ps stopped at +1.3 ps on
+       ``scan_in[0]`` into the first ring flop in shift mode, and sign-off
+       read +1.2 ps.
+     - high
+     - Margins by class of path, from the spread measured by class with each
+       corner's parasitics read alone, plus an allowance. Paths between
+       registers keep 16.5 ps, set by the scan hops. Ports, the heads and
+       tails of the scan chains and the lockup crossing keep at least 15 ps
+       (16.5 ps), timed in shift mode inside the repair, which can lower their
+       minimum port delays where their margin is larger. The endpoints that
+       the repair leaves under the margin get buffers in front of their pins,
+       one at a time, while setup keeps 5 ps. The ring flops and the lockup
+       latch stay at the head of chain 0.
+     - ``flow/route.tcl`` (``tighten_port_hold``, ``mend_hold``); run record
+       Hold correlation; ``slack`` in the revision's sign-off
+   * - P2
+     - A rebuilt clock tree moves the insertion delay that the chip is
+       balanced to. If ``clk`` arrives earlier, ``req_ready`` and ``quote_*``
+       launch earlier and the decoder and encoder lose that much hold at FF,
+       while every block check passes, because the port budgets count from
+       the mean arrival.
+     - high
+     - The mean ``clk`` insertion delay at SS and at FF stays within 5 ps of
+       release 1.4's, and every port arc of the new SS and FF views within
+       5 ps of release 1.4's views. The power is taken below the top levels
+       of the tree, and the root is padded by buffers chosen for both corners
+       at once. An arc that moves further is listed in the integration notes
+       as a timing change for the chip.
+     - The layout measurements' latency check against 291.2 and 177.6 ps
+       (planted fault ``low_power_measure_fast_clock``); ``scripts/compare_views.py``
+       against ``views/compact/``
+   * - P3
+     - A tree built from its own clusters with the gaters at their sinks can
+       leave gated branches unbalanced, and that skew lands on the scan hops
+       whose hold buffers are to go.
+     - medium
+     - Every gated net is balanced with the free ones by the tree builder,
+       and a tree change is tried on a copy at the clock tree stage and kept
+       only if the skew at each corner and the hold buffer count at global
+       route are no worse than release 1.4's.
+     - The clock tree trials of the run record Low-power revision, on
+       skew, latency, setup and clock power; the hold buffers at global
+       route were compared for the final tree only
+   * - P4
+     - The 34.8 mW of macros was release 1.1's figure on a typical-only SRAM
+       model. The ``[frozen]`` table did not hold the layers above M7 that
+       carry only the grid, on which the allowed positions and pad sets rest.
+       Views were to be written from constraints with a driving cell on
+       ``clk``.
+     - low
+     - Release 1.4's own macro power is 34.844 mW (20.344 mW of the
+       instances and 14.5 mW of the macro allowance), and the cells' share is
+       stated against 9.356 mW beside the total. ``[frozen]`` holds V7 to M9.
+       Views are written one corner per timer run, from constraints without a
+       driving cell on ``clk``.
+     - ``scripts/power_split.py``; ``frozen`` and ``rebuilt`` in the
+       revision's sign-off

@@ -456,3 +456,115 @@ sign-off. The step from the stage's estimate to the sign-off's is therefore
 not a fixed offset, and the derivative's port hold margin is the sign-off's
 figure, +1.2 ps. The FF view states the hold that the chip's scan routing must
 give at the scan inputs.
+
+Low-power revision
+------------------
+
+From release 1.5 the compact derivative also comes as a low-power revision,
+``pricing_engine_low_power``. It is a drop-in for release 1.4: the same
+function, clock, outline, pins and pin order, the same macro row, grid, spare
+rule and decap rule, and its drop judged at the same worst pad set. Only the
+power at the workload changes, to at most 44.2 mW.
+
+Power target
+~~~~~~~~~~~~
+
+Release 1.4 draws 45.853 mW at the workload by its sign-off. Its macros draw
+34.844 mW of that: 20.344 mW that the timer books on the seven instances and
+the 14.5 mW of the macro allowance. The standard cells draw the other
+11.009 mW. The target of 44.2 mW leaves them 9.356 mW, 85.0% of release
+1.4's, so the revision must take 1.653 mW out of the standard cells at the
+same activity. The revision did not reach it (run record Low-power revision).
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The split of release 1.4's sign-off power by class of cell is in the run
+record Power split. The switching power of a net is booked on its driver, so
+the clock network's figure holds the clock wire and the registers' clock
+pins.
+
+==========================  ==========  =========
+class                       cells       mW
+==========================  ==========  =========
+clock network               1,661       2.945
+registers                   12,860      3.419
+combinational logic         49,677      3.403
+repair buffers              4,062       0.780
+spare and tie cells         1,754       0.227
+hold buffers                9,193       0.201
+port buffers                394         0.034
+standard cells              79,601      11.009
+==========================  ==========  =========
+
+Against release 1.1 at the same clock, the clock network draws 0.71 mW more.
+Its tree has 1,454 buffers in up to 10 levels against 1,099 in 8, because its
+leaves aim at 33 ps, the libraries' pace, against 37.5 ps on the larger die.
+The hold buffers cost little power (0.2 mW) but much area (734 um2), and most
+of them pad margin rather than misses. 90.8% of the registers sit behind the
+RTL's 156 clock gates. Of the 1,382 clock pins that see every edge, 665 are
+registers with an enable that holds them through a multiplexer, 327 of them in
+the control registers.
+
+Clock tree
+~~~~~~~~~~
+
+The tree's leaves drive larger clusters at a slower slew. A cluster of 32
+registers is about a third of the register bits behind a typical clock gate
+(75 on average) and fits a patch of about 7 um by 7 um at the design's 0.72
+registers per square micron of core outside the macros. The leaves aim at 45 ps at SS,
+which keeps the clock pins under the sign-off's 60 ps at TT by the SS-to-TT
+slew ratio of about 1.3. The buffers stay BUFx4 to BUFx16f in LVT, and the
+tree builder balances the gated branches with the free ones.
+
+A tree of fewer levels arrives earlier, and the chip is balanced to the
+derivative's mean ``clk`` arrival: 291.2 ps at SS and 177.6 ps at FF by the
+layout measurements on its sign-off's parasitics. The final mean must stay
+within 5 ps of these at both corners, and every port arc of the SS and FF
+views within 5 ps of the derivative's views. The root is padded by buffers at
+the clock tree stage, each step trying every pad size and keeping the one
+that brings the worse corner nearest its target. The stage's estimate reads
+the mean later than the extraction by a step that depends on the tree (14.1
+and 10.1 ps for the derivative's tree, 1.7 to 5.7 ps for the new ones), so
+the targets are the derivative's arrivals plus the new tree's step. Where
+the extraction in the leakage stage still reads SS late, the buffers of the
+top levels of the tree move to SLVT one level at a time. SLVT shortens SS
+more than FF, and the flavors share their footprints, so the wires stay.
+
+Scan order
+~~~~~~~~~~
+
+After the tree is built, the chains are stitched again so that neighbours on
+a chain share a leaf net of the tree where they can
+(``flow/scan_order.tcl``). A scan hop between two leaves of different gates
+carries the skew of both branches, and most of release 1.4's scan hold
+buffers sat on such hops. The 16 chains stay within one flop of each other,
+the ring flops and the lockup latch stay at the head of chain 0, and no chain
+ends on a synchronizer's first stage.
+
+Hold margins
+~~~~~~~~~~~~
+
+The hold repair on the global routes keeps a margin by class of path, taken
+from the spread between the global-route estimate and the sign-off on release
+1.4 (run record Hold correlation), plus an allowance for the detailed routes.
+The scan hops, the largest class, need 16.5 ps, which covers the functional
+paths' 8 ps, and the repair keeps 16.5 ps between registers. The ports and
+the heads and tails of the chains keep the same 16.5 ps, over the 15 ps floor.
+The correlation gives them 30.5 ps, but on the layout that kept 30.5 ps nearly
+every port arc of the views moved by more than 5 ps against release 1.4's,
+which the chip would see as a timing change. Port paths and the lockup
+crossing are timed in shift mode inside the repair, with their minimum port
+delays and the shift mode's uncertainty from ``ring_clk`` into ``clk`` moved
+where their margin differs. Endpoints that the repair leaves under the margin
+get buffers in front of their pins, one at a time, while setup keeps 5 ps.
+The ring flops and the lockup latch stay at the head of chain 0.
+
+Data path
+~~~~~~~~~
+
+After setup closure on the global routes, every cell off the critical paths
+is moved down in size, one size a pass, while its setup slack keeps 15 ps,
+before the hold repair. The leakage recovery stays last and keeps SLVT at
+most 35% and RVT at least 30%, and the TT standard-cell leakage must come out
+at or under release 1.4's 52.18 uW.

@@ -105,9 +105,10 @@ proc loosen_port_hold {} {
 # Pad the hold endpoints that the repair left under the margin
 # The repair leaves an endpoint where the buffers that it would add cost setup that it cannot win
 # back, as on the path from scan_in[0] into the ring domain's first flop. Each such endpoint gets
-# buffers in front of its pin, one at a time, as long as setup keeps the given slack. Returns the
-# count of buffers added.
+# buffers in front of its pin, one at a time, as long as setup keeps the given slack, or the slack it
+# had before where that was less. Returns the count of buffers added.
 proc mend_hold {margin setup_floor} {
+  set setup_floor [expr {min($setup_floor, [sta::worst_slack -max])}]
   set added 0
   for {set round 0} {$round < 8} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1 \
