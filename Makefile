@@ -772,16 +772,17 @@ LOW_POWER_MEASURE_FF ?= 177.6
 LOW_POWER_CTS_HOLD_MARGIN ?= 10
 LOW_POWER_CTS_PORT_HOLD_MARGIN ?= 15
 # Hold margins on the global routes by class (run record Hold correlation): 16.5 ps covers the scan
-# hops, the largest class, and the functional paths' 8 ps. The ports and the heads and tails of the
-# chains keep the same 16.5 ps, over the 15 ps floor, and not the 30.5 ps that the correlation gives
-# them, because 30.5 ps moved nearly every port arc of the views by more than 5 ps (run record
-# Low-power revision). Port endpoints that the repair leaves under it are mended in front of their pins.
+# hops, the largest class, and the functional paths' 8 ps, and the ports and the heads and tails of the
+# chains keep 30.5 ps. At 16.5 ps on the ports the repair left scan_in[0] into the ring domain's first
+# flop at -9.3 ps in shift mode at FF, because the functional budget of that port leaves its path about
+# 25 ps of setup at SS, less than one buffer (run record Low-power revision).
 LOW_POWER_HOLD_MARGIN ?= 16.5
-LOW_POWER_PORT_HOLD_MARGIN ?= 16.5
+LOW_POWER_PORT_HOLD_MARGIN ?= 30.5
 LOW_POWER_SETTINGS = $(subst $(COMPACT)/flow,$(LOW_POWER)/flow,$(subst $(COMPACT)/views,$(LOW_POWER)/views,$(filter-out \
   SIGNOFF_CONFIG=% SIGNOFF_OUT=% EARLY_OUT=% IR_HALF_CONFIG=% IR_HALF_OUT=% XPROP_NETLIST_OUT=% SCAN_OUT=% MEASURE_LOG=% \
   CHECK_VIEWS=% ROUTE_PICTURE=%,$(COMPACT_SETTINGS)))) \
   $(LOW_POWER_TREE) SYNTH_CLOCK_GATE_BITS=$(LOW_POWER_CLOCK_GATE_BITS) SPARE_CLOCK=$(LOW_POWER_SPARE_CLOCK) LEAKAGE_SETUP_MARGIN=$(LOW_POWER_LEAKAGE_MARGIN) \
+  FLOW_SDC=constraints/flow_low_power.sdc FUNC_SDC=constraints/func_low_power.sdc MEASURE_SDC=constraints/func_low_power.sdc \
   LATENCY_TRIM_SS=$(LOW_POWER_TRIM_SS) LATENCY_TRIM_FF=$(LOW_POWER_TRIM_FF) FLOOR_CHECK_PLAN=low_power \
   SIGNOFF_CONFIG=signoff/pricing_engine_low_power.toml SIGNOFF_OUT=$(LOW_POWER_SIGNOFF_OUT) EARLY_OUT=build/signoff_low_power_early \
   XPROP_NETLIST_OUT=$(LOW_POWER_CHECKS)/xprop_netlist SCAN_OUT=$(LOW_POWER_CHECKS)/scan MEASURE_LOG=$(LOW_POWER_CHECKS)/measure.log \

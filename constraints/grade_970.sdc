@@ -9,4 +9,5 @@ set quote_out_budget 480
 set other_budget 485
 
 # clock of scan_in[0] in the functional mode, which starts chain 0 on the ring domain's flops
-set scan_in0_clock clk
+# The low-power revision counts it from ring_clk, as the 900 ps grade does.
+if {![info exists scan_in0_clock]} { set scan_in0_clock clk }

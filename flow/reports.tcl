@@ -105,11 +105,12 @@ proc loosen_port_hold {} {
 # Pad the hold endpoints that the repair left under the margin
 # The repair leaves an endpoint where the buffers that it would add cost setup that it cannot win
 # back, as on the path from scan_in[0] into the ring domain's first flop. Each such endpoint gets
-# buffers in front of its pin, one at a time, as long as setup keeps the given slack, or the slack it
-# had before where that was less. Returns the count of buffers added.
+# buffers in front of its pin, one at a time, as long as the paths through the new buffer keep the
+# given setup slack. Cells under dont_touch, the spares, are passed by. Returns the count of buffers
+# added.
 proc mend_hold {margin setup_floor} {
-  set setup_floor [expr {min($setup_floor, [sta::worst_slack -max])}]
   set added 0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   for {set round 0} {$round < 8} {incr round} {
     set ends [find_timing_paths -path_delay min -slack_max $margin -group_path_count 100 -endpoint_path_count 1 \
       -unique_paths_to_endpoint]
@@ -119,10 +120,12 @@ proc mend_hold {margin setup_floor} {
       set pin [get_property $end endpoint]
       set inst [[sta::sta_to_db_pin $pin] getInst]
       lassign [$inst getLocation] x y
-      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      if {[$inst isDoNotTouch]} continue
       set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name hold_mend -net_name hold_mend]
-      if {[sta::worst_slack -max] < $setup_floor} {
+      set through [find_timing_paths -path_delay max -through [get_pins -of_objects $buffer -filter "direction == output"] \
+        -group_path_count 1]
+      if {[llength $through] && [get_property [lindex $through 0] slack] < $setup_floor} {
         remove_buffers $buffer
         continue
       }

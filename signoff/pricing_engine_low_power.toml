@@ -32,7 +32,7 @@ built = "build/low_power/views/pricing_engine_ff.lib"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_low_power.sdc"]
 
 [[mode]]
 name = "shift"
