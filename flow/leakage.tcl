@@ -149,6 +149,48 @@ foreach guard {200 100 60 30 15 5 0 0} {
     $guard [expr {[llength $swapped] + $restored}] $restored [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+# trim the clk latency at the top of the tree
+# A configuration can give the mean clk arrival at SS that the chip is balanced to, on this stage's
+# extraction. Where the tree arrives later, the buffers of the top levels of the clk tree, the root
+# pad first, move to SLVT one level at a time, since SLVT shortens the slow corner more than the fast
+# one. The flavors share their footprints, so the wires stay. A level that takes FF more than 4 ps
+# under its own target is put back, and the trim ends there.
+set trim_ss [setting LATENCY_TRIM_SS ""]
+set trim_ff [setting LATENCY_TRIM_FF ""]
+if {$trim_ss ne "" && $trim_ff ne ""} {
+  set level_nets [list [[$block findBTerm clk] getNet]]
+  set trimmed 0
+  for {set level 0} {$level < 4 && [mean_clock_arrival clk ss] > $trim_ss + 2.0} {incr level} {
+    set cells {}
+    set next {}
+    foreach net $level_nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF\w+_ASAP7_75t_)(L|R)$} [[$inst getMaster] getName] -> base flavor]} continue
+        lappend cells [list $inst [$inst getMaster] $base]
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {![llength $cells]} break
+    foreach entry $cells {
+      lassign $entry inst previous base
+      $inst swapMaster [$db findMaster ${base}SL]
+    }
+    if {[mean_clock_arrival clk ff] < $trim_ff - 4.0} {
+      foreach entry $cells {
+        lassign $entry inst previous base
+        $inst swapMaster $previous
+      }
+      break
+    }
+    incr trimmed [llength $cells]
+    set level_nets $next
+  }
+  puts [format "Leakage: clk latency trimmed by %d SLVT buffers at the top of the tree: SS %.1f ps (target %.1f), FF %.1f ps (target %.1f)" \
+    $trimmed [mean_clock_arrival clk ss] $trim_ss [mean_clock_arrival clk ff] $trim_ff]
+}
+
 # report after recovery
 puts "Leakage: after recovery"
 set shares_after [census after]
