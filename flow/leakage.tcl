@@ -108,6 +108,7 @@ puts "Leakage: [llength $candidates] SLVT and LVT cells may change flavor"
 set setup_margin [setting LEAKAGE_SETUP_MARGIN 15.0]
 set hold_floor [expr {min($hold_start, 10.0)}]
 set frozen [dict create]
+set original [dict create]
 foreach guard {200 100 60 30 15 5 0 0} {
   set swapped {}
   foreach cell $candidates {
@@ -145,9 +146,34 @@ foreach guard {200 100 60 30 15 5 0 0} {
     incr restored $failing
     if {$failing == 0} break
   }
+  foreach entry $swapped {
+    lassign $entry cell previous
+    set name [get_full_name $cell]
+    if {![dict exists $original $name]} { dict set original $name [list $cell $previous] }
+  }
   puts [format "Leakage: guard %d ps: %d cells swapped, %d put back, setup WNS %.1f ps, hold WNS %.1f ps" \
     $guard [expr {[llength $swapped] + $restored}] $restored [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+
+# put back the swaps that slow an output edge near the slew limit
+# The swaps are judged on slack alone, and a slower flavor also slows the edges that a cell drives. A
+# swapped cell whose output edge comes within 10 ps of the libraries' 320 ps limit takes its flavor
+# back, since the sign-off's extraction reads a few ps more slew than this stage's.
+set slow_edges 0
+dict for {name entry} $original {
+  lassign $entry cell previous
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst getMaster] eq $previous} continue
+  foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > 310.0} {
+      $inst swapMaster $previous
+      incr slow_edges
+      break
+    }
+  }
+}
+puts "Leakage: $slow_edges swaps put back for output edges over 310 ps"
 
 # trim the clk latency at the top of the tree
 # A configuration can give the mean clk arrival at SS that the chip is balanced to, on this stage's
