@@ -157,8 +157,9 @@ foreach guard {200 100 60 30 15 5 0 0} {
 
 # put back the swaps that slow an output edge near the slew limit
 # The swaps are judged on slack alone, and a slower flavor also slows the edges that a cell drives. A
-# swapped cell whose output edge comes within 10 ps of the libraries' 320 ps limit takes its flavor
-# back, since the sign-off's extraction reads a few ps more slew than this stage's.
+# swapped cell whose output edge comes within 20 ps of the libraries' 320 ps limit takes its flavor
+# back, since the sign-off's extraction read up to 15 ps more slew than this stage's on the inverters
+# before the SRAM data pins.
 set slow_edges 0
 dict for {name entry} $original {
   lassign $entry cell previous
@@ -166,14 +167,14 @@ dict for {name entry} $original {
   if {[$inst getMaster] eq $previous} continue
   foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
     set slew [get_property $pin slew_max]
-    if {[string is double -strict $slew] && $slew > 310.0} {
+    if {[string is double -strict $slew] && $slew > 300.0} {
       $inst swapMaster $previous
       incr slow_edges
       break
     }
   }
 }
-puts "Leakage: $slow_edges swaps put back for output edges over 310 ps"
+puts "Leakage: $slow_edges swaps put back for output edges over 300 ps"
 
 # trim the clk latency at the top of the tree
 # A configuration can give the mean clk arrival at SS that the chip is balanced to, on this stage's
