@@ -491,6 +491,84 @@ The derivative holds 90 clusters of the spare cells of release 1.3, named and
 tied as in the 900 ps base, with 1,440 spare cells and 90 tie cells. Every
 cell lies within 14.6 um of a cluster.
 
+Low-power revision
+------------------
+
+The low-power revision, ``pricing_engine_low_power``, takes the compact
+derivative's place on the chip: the same function, outline, pins, pin order,
+supply straps and allowed positions on the pad grid, with its layers above
+M7 held to the derivative's. You integrate it from ``views/low_power/``. It
+is not signed off: it draws 45.34 mW at the workload at TT against the
+goal of 44.2 mW (run record Low-power revision).
+
+Clock and latency
+~~~~~~~~~~~~~~~~~
+
+The ``clk`` tree has fewer levels (1,070 buffers against 1,454) and slower
+leaves (45 ps at SS against 33 ps). Its mean arrival at the registers is
+padded at the root and trimmed at the top of the tree to the derivative's:
+293.8 ps at SS and 175.4 ps at FF by its sign-off, against the
+derivative's 291.7 and 177.8 ps. Your clock tree is balanced to the mean, so it needs no change.
+The spread of the registers' arrivals is wider, and the views' earliest and
+latest clock-tree arcs moved by up to 49 ps at SS.
+
+Port timing
+~~~~~~~~~~~
+
+The revision's ports are timed against the same budgets, but their arcs are
+not the derivative's. The hold repair keeps 30.5 ps on the port paths
+against 15 ps in the derivative, and the tree and the registers' places
+differ, so 1,398 of the 1,528 arcs of the SS view and 1,301 of the FF view
+moved by more than 5 ps. Treat the revision as a timing change at every
+interface and time it again from its views. ``scan_in[0]`` counts from
+``ring_clk`` in the functional mode, as in the 900 ps grade, because counted
+from ``clk`` its path into the first ring flop had no room for the hold
+buffers that the shift mode needs. The views at 40 ps slew and 46.08 fF, read
+as a timer reads them (``scripts/view_ports.py --pin-load``):
+
+=====================  ===================  ===================  ===================  ===================
+interface              compact, SS          revision, SS         compact, FF          revision, FF
+=====================  ===================  ===================  ===================  ===================
+request in             setup -37.2, hold    setup -15.6, hold    setup -55.3, hold    setup -46.2, hold
+                       163.8                142.1                121.5                108.7
+``req_ready`` out      673.2                691.2                352.7                358.6
+ticks in               setup -39.0, hold    setup -2.4, hold     setup -53.9, hold    setup -35.5, hold
+                       184.5                156.4                129.6                117.3
+``quote_ready`` in     setup 107.2, hold    setup 170.4, hold    setup 21.7, hold     setup 41.2, hold
+                       120.1                160.4                103.1                109.6
+quote out              783.4                822.0                394.6                415.8
+ring in                setup 7.6, hold      setup 13.0, hold     setup -35.9, hold    setup -29.8, hold
+                       274.0                227.1                159.6                134.2
+ring out               825.9                837.9                411.9                419.4
+scan in                setup 64.4, hold     setup 22.1, hold     setup -8.1, hold     setup -26.2, hold
+                       240.8                191.4                151.8                121.0
+scan out               749.4                811.9                390.2                417.1
+=====================  ===================  ===================  ===================  ===================
+
+Outputs give their latest clock-to-output time, inputs their setup and hold
+against ``clk`` (ring ports against ``ring_clk``). The quote outputs come up
+to 39 ps later at SS and 21 ps at FF, and the encoder's setup from them
+loses that much. Every input asks less hold than the derivative's.
+
+Scan and spares
+~~~~~~~~~~~~~~~
+
+The chains are stitched again after the clock tree so that neighbours share a
+leaf of the tree; each chain still starts at its ``scan_in`` and ends at its
+``scan_out``, chain 0 on the ring flops and the lockup latch, 16 chains of 814
+and 815 flops. The spare cells are the derivative's, on ``clk``.
+
+Power
+~~~~~
+
+The revision draws 45.340 mW at the workload at TT by its sign-off, against
+45.853 mW for the derivative. Of that, 34.844 mW are the macros with their
+allowance, as in the derivative, and 10.496 mW the standard cells, against
+11.009 mW: the clock network 2.440 mW (2.945), the registers 3.433 (3.419),
+the logic 3.615 (3.403), repair buffers 0.597 (0.780), hold buffers 0.149
+(0.201), spare and tie cells 0.225 (0.227) and port buffers 0.036 (0.034).
+The drop at the worst pad set is 1.78% on VDD.
+
 Errata
 ------
 

@@ -27,6 +27,11 @@ function on a die of 26,028 um2, in the record Compact derivative. Its rows
 start with "compact". Its first development sign-off failed on the VDD drop
 at the worst pad set, and the layout with the wider M8 and M9 mesh met it.
 
+The low-power revision of the compact derivative, in the record Low-power
+revision, keeps its outline and pins with a new clock tree, scan order, hold
+margins and downsizing. Its rows start with "low power". It misses its power
+goal (45.34 mW against 44.2 mW), which is open.
+
 Release 1.1 adds status counter 9 as an ECO on the release 1.0 database, in
 the record Release 1.1 ECO. Its rows give the ECO stage's own extraction, and
 the sign-off's for the sign-off rows.
@@ -127,6 +132,17 @@ release 1.4, PASS for all five        sign-off      +18.6      0         +1.2   
 (Releases), compact's row
 views of releases 1.0, 1.1 and 1.3    views         not read   not read  not read    not run   not run     not read
 at the pin's load (Views erratum)
+low power, attempt 1 (Low-power       sign-off      not read   not read  not read    not read  not read    not read
+revision), power only, 45.340 mW
+low power, attempt 3, sign-off        sign-off      +10.7      0         +10.8       0         0           11,687
+(45.061 mW, FAIL)
+low power, final, clock tree          clock tree    +12.7      0         +9.9        not run   not run     not read
+low power, final, global route and    global route  +14.2      0         +16.5       0         not run     not read
+repair
+low power, final, routed and          leakage       +10.8      0         +11.9       0         0 router    not read
+recovered
+low power, final, sign-off with       sign-off      +15.3      0         +11.6       0         0           11,642
+record (45.34 mW, goal open)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

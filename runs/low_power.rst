@@ -1,0 +1,210 @@
+Low-power revision
+==================
+
+The low-power revision is the compact derivative's function, outline, pins,
+floorplan, grid and spare and decap rules, implemented again from the clock
+tree on to draw at most 44.2 mW at the workload. Every figure here comes from
+development builds on 8 threads (the clock tree trials on 4), at the commits
+that record them. Power figures are the sign-off's power check at TT on the
+workload, either in a full sign-off or in ``signoff run --only power`` on the
+layout named. The goal was not met: the best layout draws 45.34 mW,
+and the item is open in ``signoff/pending``.
+
+Starting point
+--------------
+
+Release 1.4 draws 45.853 mW, of which the standard cells draw 11.009 mW
+(run record Power split). The goal leaves them 9.356 mW. The same check on
+release 1.4's routed DEF before its leakage recovery gave 46.009 mW, so the
+recovery is worth 0.16 mW there.
+
+Clock tree trials
+-----------------
+
+Each trial built the tree on the compact derivative's placement with the
+clock tree stage of ``flow/cts.tcl`` and its repair, on 4 threads. The clock
+power is the stage estimate of ``scripts/stage_power.tcl`` (TT, placement
+parasitics, the release 1.4 workload's activity on the pins that synthesis
+named, each clock net at the activity of its gate). It reads release 1.4's own
+tree at 3.056 mW against the sign-off's 2.945 mW. Its logic figure propagates
+activity through cells that the trial renamed, so it is not used to compare
+trials. Latencies are the stage's estimate after the root padding, with the
+targets of the first padding (306.8 and 187.8 ps). Setup is the stage's worst
+slack at SS after its repair, and the area the stage's cell area.
+
+=====  ==========  =======  ====================  =======  ============  ===========  ========  ==========
+trial  leaf slew   cluster  cells of the tree     buffers  clock, mW     SS / FF, ps  setup     area, um2
+=====  ==========  =======  ====================  =======  ============  ===========  ========  ==========
+1.4    33 (pace)   24       BUFx4 to BUFx16f      1,454    3.056         306.8/187.8  +4.9      19,136
+t1     50          32       BUFx4 to BUFx16f      1,322    2.768         314.7/187.1  +8.7      19,044
+t2     56          40       BUFx4, x6f, x8        1,066    2.356         306.3/175.3  +10.3     19,401
+t3     33 (pace)   24       BUFx4, x6f, x8        1,824    2.796         322.2/184.8  +2.7      19,095
+t4     45          32       BUFx4 to BUFx12f      1,034    2.506         316.0/177.9  +18.1     18,999
+t5     55          40       BUFx4 to BUFx16f      1,225    2.449         304.6/177.7  -1.7      19,191
+t6     50          40       no BUFx12f            1,353    3.041         317.4/185.1  +18.6     19,156
+t7     45          32       t4, 80 um spacing     1,326    2.631         316.7/179.9  +13.8     19,023
+t9     50          40       BUFx4 to BUFx16f      1,308    2.716         302.8/177.5  +2.8      19,100
+t10    45          32       BUFx4 to BUFx16f      1,070    2.575         309.6/184.8  -0.2      18,995
+=====  ==========  =======  ====================  =======  ============  ===========  ========  ==========
+
+Trees of fewer levels save clock power but arrive later at SS against FF
+than release 1.4's, whose wide buffers drive long wires (SS over FF 1.63,
+against 1.70 to 1.75 for t2, t4 and t5). A pad at the root delays both
+corners by cells, about 1.7 times as much at SS, so it cannot bring such a
+tree onto both of release 1.4's arrivals: t4 ended 9 ps late at SS and 10 ps
+early at FF. t10 kept the full set of cells and met both estimates within
+3 ps with two pad cells, for 0.48 mW less clock power, and was taken. t2, the
+cheapest tree, cost setup (15,111 cells rebuilt by the repair against 8,113)
+and missed FF by 12 ps.
+
+The stage's estimate is not a fixed step from the extraction. On release
+1.4's tree the routing stage's extraction read 14.1 ps (SS) and 10.1 ps (FF)
+under the estimate, on t10's tree 2.5 and 1.9 ps, and on the tree of attempt
+2 5.7 and 4.9 ps. The root targets were moved by these steps, and the
+leakage stage trims the top of the tree to SLVT where the extraction still
+reads SS late.
+
+Attempts
+--------
+
+Attempt 1: tree, scan order and downsizing
+  t10's tree padded to release 1.4's estimate, the scan chains re-stitched
+  along the tree's leaves (``flow/scan_order.tcl``, 92% of hops on one leaf
+  net against 31%), cells sized down off the critical paths on the global
+  routes (``flow/downsize.tcl``), and release 1.4's hold margins (15 ps).
+  The clock tree stage added 1,522 hold buffers against about 4,400. Power
+  on the final layout: 45.340 mW.
+
+Attempt 2: clock gates from synthesis
+  Synthesis turned 33 enables of 8 bits or more (252 register bits) into
+  clock gates, and the layout joined their test enables to ``scan_en``. The
+  netlist proved equal to the RTL. The enables reach their gates earlier in
+  the tree than the registers, so placement started 38 ps further from the
+  clock (-132.9 ps), the repairs left 25% SLVT before the leakage recovery,
+  and the routed layout met setup by 3.1 ps only. Power on the routed DEF:
+  46.108 mW, against 46.009 mW for release 1.4's routed DEF. The registers
+  drew 0.34 mW less and the clock tree 0.25 mW less, but the logic 1.06 mW
+  more, most of it in SLVT adders. The leakage recovery was not run. The
+  same gating on top of attempt 3 stopped at global route with hold
+  -12.8 ps in shift mode at FF, so detailed routing was not started.
+
+Attempt 3: spare flops on gated clocks, hold margins by class
+  Attempt 1 with each cluster's spare flops on the gated clock of the
+  nearest register behind an RTL clock gate (they switch only while that
+  gate is open and shift as before), the hold margins of the run record Hold
+  correlation (16.5 ps between registers, 30.5 ps on ports and chain ends),
+  the leakage recovery's setup margin at 10 ps, and the root targets moved by
+  attempt 1's step. Full sign-off: 45.061 mW, SIGNOFF FAIL on equiv,
+  electrical, goals, faults and record. The spare flops drew 0.025 mW
+  against 0.225 mW. The 30.5 ps on the ports moved 1,455 of the 1,528 arcs
+  of the SS view by more than 5 ps against release 1.4's (``quote_data[90]``
+  out by up to 150 ps at SS), the mean ``clk`` arrival at FF read 172.6 ps,
+  5.2 ps early, a downsized INVx1 drove 32 pins at 371 ps of slew (limit
+  320 ps), and the equivalence left the next state of ``spare_015_flop_0``
+  undecided.
+
+Attempt 4: the final layout
+  Attempt 3 with the ports at the registers' 16.5 ps, drivers of more than
+  eight pins kept at their size, the root padded between its SS and FF
+  targets, and the top of the tree trimmed to SLVT in the leakage stage.
+  Attempt 3 with the spare flops back on ``clk``, the root padded between
+  its SS and FF targets, the top of the tree trimmed to SLVT in the leakage
+  stage, drivers of more than eight pins kept at their size, the swaps of
+  the leakage recovery put back where an output edge comes within 20 ps of
+  the slew limit, the recovery's setup margin at 11 ps, and ``scan_in[0]``
+  counted from ``ring_clk`` in the functional mode
+  (``constraints/func_low_power.sdc``). With ``scan_in[0]`` counted from
+  ``clk`` and 16.5 or 30.5 ps on the ports, the global route left
+  ``scan_in[0]`` into ``u_reset_ring.stage1`` at -9.3 and -6.8 ps in shift
+  mode at FF, because its functional path had 25 ps of setup at SS, less
+  than one hold buffer, and detailed routing did not start. The clock tree
+  stage added 1,714 hold buffers, the final layout holds 3,136 against
+  9,193. Full sign-off with ``--record``: 45.340 mW, the only failure the
+  power goal, which is open. The layout before the last slew fix read one
+  pin at 323.7 ps of slew.
+
+Power by class
+--------------
+
+The sign-off's power at TT on the workload, split by ``scripts/power_split.py``
+(mW; the macros with their allowance are 34.844 mW in both):
+
+=========================  ===========  =========  =========  =========
+class                      release 1.4  attempt 1  attempt 3  attempt 4
+=========================  ===========  =========  =========  =========
+clock network              2.945        2.430      2.407      2.440
+registers                  3.419        3.380      3.382      3.433
+combinational logic        3.403        3.638      3.594      3.615
+repair buffers             0.780        0.644      0.630      0.597
+hold buffers               0.201        0.143      0.143      0.149
+spare and tie cells        0.227        0.225      0.025      0.225
+port buffers               0.034        0.035      0.036      0.036
+standard cells             11.009       10.495     10.217     10.496
+total                      45.853       45.340     45.061     45.340
+=========================  ===========  =========  =========  =========
+
+Attempts 1 and 3 are split by cell name from their power tables and may book
+a few cells differently from the script. The clock network of attempt 4 is
+0.268 mW of wire and 0.614 mW of pins on the nets into registers and macros,
+0.249 and 0.336 mW between tree cells, and 0.969 mW inside the tree's cells.
+Of the 73 clock gates with more than 64 registers, 33 are open under 1% of
+the cycles and ``u_quote.u_out_gate`` all of them (run record Power split).
+
+Results against release 1.4
+---------------------------
+
+Release 1.4 from its release run, the revision from its development
+sign-off (attempt 4):
+
+===========================================  ==============  ==============
+figure                                       release 1.4     revision
+===========================================  ==============  ==============
+power at the workload                        45.853 mW       45.340 mW
+setup at SS                                  +18.6 ps        +15.3 ps
+hold at FF, func / shift                     +7.3 / +1.2 ps  +11.6 / +11.6
+hold at TT, func / shift                     +13.5 / +3.5    +22.1 / +22.1
+hold at SS, func / shift                     +18.4 / +14.2   +35.4 / +35.4
+mean clk arrival, SS / FF                    291.7 / 177.8   293.8 / 175.4
+clock skew (sign-off)                        28.5 ps         39.3 ps
+register clock slew, TT                      24.0 ps         30.8 ps
+clock buffers of clk                         1,454           1,070
+hold buffers                                 9,193           3,136
+repair buffers                               4,062           3,488
+placed cells                                 79,601          75,246
+standard-cell area                           12,025 um2      11,642 um2
+utilization at sign-off                      77.1%           75.6%
+routed wire                                  509,896 um      496,115 um
+Vt SLVT / LVT / RVT                          4.7 / 11.8 /    3.8 / 12.4 /
+                                             83.6%           83.8%
+TT standard-cell leakage                     52.18 uW        43.9 uW
+IR drop at the worst pad set, VDD            1.79%           1.78%
+===========================================  ==============  ==============
+
+The hold at FF rose from +1.2 to +11.6 ps because the port paths keep
+30.5 ps at global route and ``scan_in[0]`` counts from ``ring_clk``. The
+revision's layout picture is ``runs/low_power_layout.png``, the
+derivative's ``runs/compact_layout.png``.
+
+What failed or was not checked
+------------------------------
+
+- The power goal: the best layout draws 45.34 mW against 44.2 mW. The
+  standard cells draw 10.50 mW against the 9.356 mW left to them. The
+  registers (3.38 mW) and the logic (3.6 mW) hardly moved. Most of the
+  register power is in the clock pins of the 1,382 registers that see every
+  edge, and of the gated ones while their gates are open. Gating more of
+  them needs the RTL's enables behind its clock gate wrapper (665 registers
+  with an enable are ungated, 327 of them in the control registers), which
+  this release does not change, or synthesis gating that does not cost
+  setup.
+- ``mend_hold`` first judged setup against the worst slack of the whole
+  layout and added nothing where that was already under 5 ps. It now judges
+  the paths through each new buffer; in attempt 4 it had nothing to mend.
+- 1,398 of the 1,528 arcs of the SS view and 1,301 of the FF view moved by
+  more than 5 ps against the compact derivative's views (``quote_data[6]``
+  out by up to 174 ps at SS), so the revision is no timing drop-in; the
+  integration notes list the change by interface.
+- No hold ECO on the routed database was run as a stage of its own.
+- The clock tree trials' logic power and the global-route hold buffer counts
+  of every trial were not compared; the trials were judged on clock power,
+  latency, setup after repair and area.

@@ -67,6 +67,27 @@ Compact derivative, which gives its allowed positions on the chip's pad grid.
 | cells | at most 100,000 | 62,092 synthesized, 79,601 placed |
 | power at the workload | | 45.9 mW |
 
+## Low-power revision, not signed off
+
+The low-power revision is the compact derivative with a clock tree of fewer
+levels padded to the same mean latency, scan chains stitched along the tree's
+leaves, hold margins by class of path and cells sized down off the critical
+paths ([Low-power revision](runs/low_power.rst)). It keeps the derivative's
+outline, pins and grid. It misses its power goal, so it is not signed off and
+is open in `signoff/pending`. The figures are from its development sign-off
+at commit `3cfd22c`, the last change of the flow.
+
+| target | limit | measured |
+|---|---|---|
+| setup at SS, 970 ps | slack >= 0 | +15.3 ps |
+| hold at FF / TT / SS | slack >= 0 | +11.6 / +22.1 / +35.4 ps |
+| IR drop at the worst pad set, VDD | 2% per rail | 1.78% |
+| outline | the compact derivative's | 26,028 um2, 1.400, frozen |
+| mean clk arrival at SS / FF | within 5 ps of 291.7 / 177.8 ps | 293.8 / 175.4 ps |
+| throughput | at most 12 cycles a quote | 11.419 |
+| cells | at most 100,000 | 62,092 synthesized, 75,246 placed |
+| power at the workload | at most 44.2 mW | 45.34 mW, open |
+
 ## Releases
 
 `make signoff SIGNOFF_ARGS=--release` on a clean clone of a release's commit
@@ -80,17 +101,30 @@ builds and signs off every configuration of that release.
 | 1.3 | `438e0a6` | the 900 ps base and its metal ECO of counter 2 |
 | 1.4 | `6ec0e8d` | the compact derivative |
 
+The Liberty views of releases 1.0, 1.1 and 1.3 in `views/`, `views/eco/`,
+`views/fast/` and `views/fast_metal/` are replaced by views corrected where a
+timer reads them, at the load plus the output pin's own capacitance, as the
+compact derivative's already were ([Views erratum](runs/views_erratum.rst)).
+They come from the released layouts, whose DEFs, netlists, GDS and LEFs are
+unchanged byte for byte. Every output arc moved earlier, by up to 15.9 ps at
+SS and 8.9 ps at FF on releases 1.0 and 1.1 (`scan_out[9]`), and by 16.9 and
+7.3 ps on the 900 ps base and its metal ECO (`quote_data[72]`). No input or
+clock-pin arc moved. If you timed the chip with the released views, time it
+again: they were pessimistic for setup and optimistic for hold on the
+engine's outputs. The integration notes' section Errata gives the largest
+moves.
+
 ## Building and testing
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command: testbench, coverage and mutants on the RTL, the ECO's testbench on the patched copy, the flow through placement, equivalence, the early sign-off and the floorplan, reset and scan checks, the 900 ps grade's testbench, flow through placement with its spare cells, equivalence and early sign-off, and the metal ECO's testbench, and the compact derivative's testbench and flow through placement with its floorplan check, equivalence and early sign-off, side by side |
+| `make ci` | the CI test command: testbench, coverage and mutants on the RTL, the ECO's testbench on the patched copy, the flow through placement, equivalence, the early sign-off and the floorplan, reset and scan checks, the 900 ps grade's testbench, flow through placement with its spare cells, equivalence and early sign-off, and the metal ECO's testbench, the compact derivative's testbench and flow through placement with its floorplan check, equivalence and early sign-off, and the low-power revision's lock and flow through placement with the same checks, side by side |
 | `make synth floorplan place cts route leakage gds` | the flow stage by stage |
-| `make signoff` | every configuration from a clean build to GDS and views, with the full sign-off and the project's own checks |
+| `make signoff` | every configuration from a clean build to GDS and views, with the full sign-off and the project's own checks, in two streams side by side |
 | `tb/run.sh` | the testbench runs alone, with their times |
 
 The other configurations' stages carry a prefix (`eco-`, `fast-`, `metal-`,
-`compact-`), such as `make compact-views`. The Makefile also holds the drop
+`compact-`, `low-power-`), such as `make compact-views`. The Makefile also holds the drop
 analyses, pictures and timing probes.
 
 ## Open items
@@ -99,7 +133,7 @@ analyses, pictures and timing probes.
 - The drop of the full-size layouts assumes the chip's feed of 20 bumps a rail. With every other bump it is 1.91% on releases 1.0 and 1.1, 1.85% on release 1.2's 900 ps grade and 1.78% on release 1.3's base ([IR drop: feed margin](runs/ir_feed_margin.rst)).
 - At 970 ps the worst hold is +2.8 ps at FF on `scan_in[6]`, so the chip's scan routing must give the hold that the integration notes state. On the 900 ps base and its metal ECO it is +4.5 and +4.7 ps at FF in the shift mode, from `scan_in[0]` into the ring domain's first chain flop.
 - The compact derivative's worst hold is +1.2 ps at FF on that path, where the flow's own extraction read +4.9 ps. No repair was aimed at it.
-- The views of releases 1.0 to 1.3 read output arcs at the external load alone, and are up to 16.8 ps late at SS and 9.3 ps at FF as a timer reads them. The compact derivative's are corrected.
+- The low-power revision draws 45.34 mW at the workload against its goal of 44.2 mW after four attempts, and 1,398 of the 1,528 arcs of its SS view moved by more than 5 ps against the compact derivative's, so it is no drop-in for the chip's timing. Release 1.5 is not declared.
 - Four mutants survive, each argued in the [verification notes](doc/verification.rst) to be invisible at the ports.
 - Four of release 1.1's new flops sit 58 to 76 um from their scan neighbours, because chains 4 and 13 to 15 have no flop near the counters. Its global routes overflow four gcell edges by a track, which the detailed router routed clean.
 - New wires beside release wires move some port timing, up to 24.8 ps of hold on `quote_ready` and 21.0 ps of clock to `ring_out_data[13]` at SS. The integration notes list them.
