@@ -76,3 +76,18 @@ pricing_engine_fast_metal,setup_slack_ns,0.015859
 pricing_engine_fast_metal,synth_cells,59702
 pricing_engine_fast_metal,timed_endpoints,53598
 pricing_engine_fast_metal,wire_length_um,482694
+pricing_engine_low_power,bench_cycles_per_quote,11.419
+pricing_engine_low_power,cell_area_um2,11642
+pricing_engine_low_power,core_area_um2,25325.7
+pricing_engine_low_power,die_area_um2,26027.9
+pricing_engine_low_power,die_aspect,1.4
+pricing_engine_low_power,excepted_endpoints,1440
+pricing_engine_low_power,exceptions,8
+pricing_engine_low_power,hold_slack_ns,0.011644
+pricing_engine_low_power,max_delays_ns,0.97
+pricing_engine_low_power,period_ns,0.97
+pricing_engine_low_power,power_mw,45.3402
+pricing_engine_low_power,setup_slack_ns,0.015322
+pricing_engine_low_power,synth_cells,62092
+pricing_engine_low_power,timed_endpoints,53542
+pricing_engine_low_power,wire_length_um,496115
