@@ -123,6 +123,20 @@ Attempt 4: the final layout
   power goal, which is open. The layout before the last slew fix read one
   pin at 323.7 ps of slew.
 
+Sign-off and own checks
+-----------------------
+
+The development sign-off of attempt 4 with ``--record`` gave SIGNOFF OPEN:
+30 checks passed (faults 13 of 13 among them, release-only faults not
+planted), the power goal open, antenna and levels not applicable. The own
+checks on its netlist, DEF and views all passed: reset X 30, scan shift 99
+through the 16 chains, layout measurements 8 (with the mean ``clk`` latency
+at 293.3 ps at SS and 175.2 ps at FF against 291.2 and 177.6 ps), and the
+views check with SS and FF timing 289 each, LEF 14, constraints 15 and the
+netlist proved equal to the RTL. CI on a clean clone of commit ``8c58aab``
+with an empty HOME passed in 13 minutes 19 seconds, with this sign-off
+running beside it; it was not timed alone.
+
 Power by class
 --------------
 
