@@ -159,9 +159,9 @@ foreach guard {200 100 60 30 15 5 0 0} {
 # The swaps are judged on slack alone, and a slower flavor also slows the edges that a cell drives. A
 # swapped cell whose output edge comes within 20 ps of the libraries' 320 ps limit takes its flavor
 # back, since the sign-off's extraction read up to 15 ps more slew than this stage's on the inverters
-# before the SRAM data pins.
+# before the SRAM data pins. A configuration turns this on, so that the released layouts stay as built.
 set slow_edges 0
-dict for {name entry} $original {
+if {[setting LEAKAGE_SLEW_GUARD 0]} { dict for {name entry} $original {
   lassign $entry cell previous
   set inst [sta::sta_to_db_inst $cell]
   if {[$inst getMaster] eq $previous} continue
@@ -173,7 +173,7 @@ dict for {name entry} $original {
       break
     }
   }
-}
+} }
 puts "Leakage: $slow_edges swaps put back for output edges over 300 ps"
 
 # trim the clk latency at the top of the tree
