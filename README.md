@@ -75,7 +75,8 @@ leaves, hold margins by class of path and cells sized down off the critical
 paths ([Low-power revision](runs/low_power.rst)). It keeps the derivative's
 outline, pins and grid. It misses its power goal, so it is not signed off and
 is open in `signoff/pending`. The figures are from its development sign-off
-at commit `3cfd22c`, the last change of the flow.
+at commit `3cfd22c`. Later commits add records and views, and gate one step of
+the leakage stage so that the released layouts stay as built.
 
 | target | limit | measured |
 |---|---|---|
@@ -133,6 +134,7 @@ analyses, pictures and timing probes.
 - The drop of the full-size layouts assumes the chip's feed of 20 bumps a rail. With every other bump it is 1.91% on releases 1.0 and 1.1, 1.85% on release 1.2's 900 ps grade and 1.78% on release 1.3's base ([IR drop: feed margin](runs/ir_feed_margin.rst)).
 - At 970 ps the worst hold is +2.8 ps at FF on `scan_in[6]`, so the chip's scan routing must give the hold that the integration notes state. On the 900 ps base and its metal ECO it is +4.5 and +4.7 ps at FF in the shift mode, from `scan_in[0]` into the ring domain's first chain flop.
 - The compact derivative's worst hold is +1.2 ps at FF on that path, where the flow's own extraction read +4.9 ps. No repair was aimed at it.
+- The shared stage scripts changed for the low-power revision, with every new step off by default. No release run has rebuilt releases 1.0 to 1.4 since, so that they come out byte for byte is not yet shown.
 - The low-power revision draws 45.34 mW at the workload against its goal of 44.2 mW after four attempts, and 1,398 of the 1,528 arcs of its SS view moved by more than 5 ps against the compact derivative's, so it is no drop-in for the chip's timing. Release 1.5 is not declared.
 - Four mutants survive, each argued in the [verification notes](doc/verification.rst) to be invisible at the ports.
 - Four of release 1.1's new flops sit 58 to 76 um from their scan neighbours, because chains 4 and 13 to 15 have no flop near the counters. Its global routes overflow four gcell edges by a track, which the detailed router routed clean.
