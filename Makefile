@@ -37,7 +37,7 @@ define input_sum
 endef
 
 # run a stage with its log, show its progress lines, and tell its time
-PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Spare cells|Decap|Metal ECO|metal_route|ECO netlist|Clock tree|Routing|Leakage|ECO|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
+PROGRESS := ^(Floorplan|Scan swap|Scan stitch|Placement:|Spare cells|Decap|Metal ECO|metal_route|ECO netlist|Clock tree|Routing|Leakage|ECO|Hold ECO|Stream|Views|Supply|PASS|FAIL|ERROR|SIGNOFF|$(TOOL_PROGRESS))
 define run_stage
 	@echo "$(1): started, log in $(FLOW)/$(1).log"
 	@start=$$(date +%s); $(2) 2>&1 | tee $(FLOW)/$(1).log | awk '/$(PROGRESS)/ { print; fflush() }' \
@@ -122,11 +122,12 @@ $(FLOW)/place.png: $(FLOW)/picture.sum
 
 # clock tree, routing, leakage recovery and stream
 
-.PHONY: cts route leakage gds signoff views
+.PHONY: cts route leakage hold_eco gds signoff views
 
 cts: $(FLOW)/cts.odb
 route: $(FLOW)/route.odb
 leakage: $(FLOW)/leakage.odb
+hold_eco: $(FLOW)/hold_eco.odb
 gds: $(FLOW)/final/$(TOP).gds
 
 # A configuration can set the clock tree, the hold margins and the power recovery, and the stages
@@ -163,7 +164,19 @@ $(FLOW)/leakage.sum: FORCE | $(FLOW)/route.odb
 $(FLOW)/leakage.odb: $(FLOW)/leakage.sum
 	$(call run_stage,leakage,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/leakage.tcl)
 
-$(FLOW)/gds.sum: FORCE | $(FLOW)/leakage.odb
+# A configuration that sets HOLD_ECO ends with a hold ECO on the recovered, routed database, which
+# rewrites the final DEF and netlist only where it finds endpoints under its margin. Its database is
+# then the final one, which the views and checks read.
+FINAL_DB = $(if $(HOLD_ECO),$(FLOW)/hold_eco.odb,$(FLOW)/leakage.odb)
+HOLD_ECO_SETTINGS = $(strip $(foreach name,HOLD_ECO_MARGIN HOLD_ECO_SETUP_FLOOR HOLD_ECO_LIMIT,$(if $($(name)),$(name)=$($(name)))))
+
+$(FLOW)/hold_eco.sum: FORCE | $(FLOW)/leakage.odb
+	$(call input_sum,$(FLOW)/leakage.odb flow/setup.tcl flow/reports.tcl flow/hold_eco.tcl flow/check_supply.tcl $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(if $(HOLD_ECO_SETTINGS), $(HOLD_ECO_SETTINGS)))
+
+$(FLOW)/hold_eco.odb: $(FLOW)/hold_eco.sum
+	$(call run_stage,hold_eco,FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/hold_eco.tcl)
+
+$(FLOW)/gds.sum: FORCE | $(FINAL_DB)
 	$(call input_sum,$(FLOW)/final/$(TOP).def flow/stream.py,$(shell $(KLAYOUT) -v))
 
 # The kit ships no layout of the SRAM macros, so their cells stay empty in the GDS.
@@ -176,7 +189,7 @@ ROUTE_PICTURE ?= runs/layout.png
 .PHONY: route-picture
 route-picture: $(FLOW)/route.png
 
-$(FLOW)/route_picture.sum: FORCE | $(FLOW)/leakage.odb
+$(FLOW)/route_picture.sum: FORCE | $(FINAL_DB)
 	$(call input_sum,$(FLOW)/final/$(TOP).def flow/picture.tcl,)
 
 $(FLOW)/route.png: $(FLOW)/route_picture.sum
@@ -238,18 +251,18 @@ VIEW_FILES := $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef _ss.lib _ff.lib) $(
 views: $(VIEWS)/$(TOP)_ff.lib
 
 $(FLOW)/views.sum: FORCE | $(FLOW)/final/$(TOP).gds
-	$(call input_sum,$(FLOW)/leakage.odb $(FLOW)/final/$(TOP).gds flow/setup.tcl flow/views.tcl flow/timing_view.tcl \
+	$(call input_sum,$(FINAL_DB) $(FLOW)/final/$(TOP).gds flow/setup.tcl flow/views.tcl flow/timing_view.tcl \
 	  flow/adjust_view.py flow/liberty.py $(CONSTRAINTS) $(PNR_FILES),$(PNR_VERSION) $(PLACE_AND_ROUTE) $(PNR_THREADS)$(VIEW_PIN_LOAD_OPTION))
 
 $(VIEWS)/$(TOP)_ff.lib: $(FLOW)/views.sum
 	@rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK)
 	cp $(FLOW)/final/$(TOP).gds $(VIEWS)/$(TOP).gds
-	$(call run_stage,views,VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/views.tcl)
-	$(call run_stage,views_ss,VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=ss FLOW_THREADS=$(PNR_THREADS) \
+	$(call run_stage,views,VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS) FLOW_THREADS=$(PNR_THREADS) $(PLACE_AND_ROUTE) flow/views.tcl)
+	$(call run_stage,views_ss,VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=ss FLOW_THREADS=$(PNR_THREADS) \
 	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
 	$(PYTHON) flow/adjust_view.py --model $(VIEWS_WORK)/$(TOP)_ss.lib --arrivals $(VIEWS_WORK)/$(TOP)_ss_outputs.csv \
 	  --corner ss $(VIEW_PIN_LOAD_OPTION) --out $(VIEWS)/$(TOP)_ss.lib
-	$(call run_stage,views_ff,VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=ff FLOW_THREADS=$(PNR_THREADS) \
+	$(call run_stage,views_ff,VIEWS_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) VIEW_CORNER=ff FLOW_THREADS=$(PNR_THREADS) \
 	  $(PLACE_AND_ROUTE) flow/timing_view.tcl)
 	$(PYTHON) flow/adjust_view.py --model $(VIEWS_WORK)/$(TOP)_ff.lib --arrivals $(VIEWS_WORK)/$(TOP)_ff_outputs.csv \
 	  --corner ff $(VIEW_PIN_LOAD_OPTION) --out $@
@@ -286,7 +299,7 @@ paths:
 
 # setup at SS and hold at FF into given pins of a routed database, such as a register that an ECO
 # rewired: make endpoint-timing ENDPOINT_DB=... ENDPOINT_PINS=...
-ENDPOINT_DB ?= $(FLOW)/leakage.odb
+ENDPOINT_DB ?= $(FINAL_DB)
 ENDPOINT_PINS ?=
 ENDPOINT_LOG ?= $(basename $(ENDPOINT_DB))_endpoints.log
 .PHONY: endpoint-timing
@@ -778,12 +791,16 @@ LOW_POWER_CTS_PORT_HOLD_MARGIN ?= 15
 # 25 ps of setup at SS, less than one buffer (run record Low-power revision).
 LOW_POWER_HOLD_MARGIN ?= 16.5
 LOW_POWER_PORT_HOLD_MARGIN ?= 30.5
+# The hold ECO on the routed database pads what the flow's own extraction reads under 8.5 ps, since that
+# extraction read no class more than 8.0 ps over the sign-off's hold (run record Hold correlation).
+LOW_POWER_HOLD_ECO_MARGIN ?= 8.5
 LOW_POWER_SETTINGS = $(subst $(COMPACT)/flow,$(LOW_POWER)/flow,$(subst $(COMPACT)/views,$(LOW_POWER)/views,$(filter-out \
   SIGNOFF_CONFIG=% SIGNOFF_OUT=% EARLY_OUT=% IR_HALF_CONFIG=% IR_HALF_OUT=% XPROP_NETLIST_OUT=% SCAN_OUT=% MEASURE_LOG=% \
   CHECK_VIEWS=% ROUTE_PICTURE=%,$(COMPACT_SETTINGS)))) \
   $(LOW_POWER_TREE) SYNTH_CLOCK_GATE_BITS=$(LOW_POWER_CLOCK_GATE_BITS) SPARE_CLOCK=$(LOW_POWER_SPARE_CLOCK) LEAKAGE_SETUP_MARGIN=$(LOW_POWER_LEAKAGE_MARGIN) \
   FLOW_SDC=constraints/flow_low_power.sdc FUNC_SDC=constraints/func_low_power.sdc MEASURE_SDC=constraints/func_low_power.sdc \
   LATENCY_TRIM_SS=$(LOW_POWER_TRIM_SS) LATENCY_TRIM_FF=$(LOW_POWER_TRIM_FF) LEAKAGE_SLEW_GUARD=1 FLOOR_CHECK_PLAN=low_power \
+  HOLD_ECO=1 HOLD_ECO_MARGIN=$(LOW_POWER_HOLD_ECO_MARGIN) \
   SIGNOFF_CONFIG=signoff/pricing_engine_low_power.toml SIGNOFF_OUT=$(LOW_POWER_SIGNOFF_OUT) EARLY_OUT=build/signoff_low_power_early \
   XPROP_NETLIST_OUT=$(LOW_POWER_CHECKS)/xprop_netlist SCAN_OUT=$(LOW_POWER_CHECKS)/scan MEASURE_LOG=$(LOW_POWER_CHECKS)/measure.log \
   MEASURE_LATENCY_SS=$(LOW_POWER_MEASURE_SS) MEASURE_LATENCY_FF=$(LOW_POWER_MEASURE_FF) \

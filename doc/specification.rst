@@ -550,15 +550,28 @@ from the spread between the global-route estimate and the sign-off on release
 1.4 (run record Hold correlation), plus an allowance for the detailed routes.
 The scan hops, the largest class, need 16.5 ps, which covers the functional
 paths' 8 ps, and the repair keeps 16.5 ps between registers. The ports and
-the heads and tails of the chains keep the same 16.5 ps, over the 15 ps floor.
-The correlation gives them 30.5 ps, but on the layout that kept 30.5 ps nearly
-every port arc of the views moved by more than 5 ps against release 1.4's,
-which the chip would see as a timing change. Port paths and the lockup
-crossing are timed in shift mode inside the repair, with their minimum port
-delays and the shift mode's uncertainty from ``ring_clk`` into ``clk`` moved
-where their margin differs. Endpoints that the repair leaves under the margin
-get buffers in front of their pins, one at a time, while setup keeps 5 ps.
-The ring flops and the lockup latch stay at the head of chain 0.
+the heads and tails of the chains keep 30.5 ps, as the correlation gives
+them. With 16.5 ps on the ports the repair left ``scan_in[0]`` into the ring
+domain's first flop at -9.3 ps in shift mode at FF, and 30.5 ps moves most
+port arcs of the views by more than 5 ps against release 1.4's, which the
+chip sees as a timing change (integration notes, section Low-power
+revision). Port paths and the lockup crossing are timed in shift mode inside
+the repair, with their minimum port delays and the shift mode's uncertainty
+from ``ring_clk`` into ``clk`` moved where their margin differs. Endpoints
+that the repair leaves under the margin get buffers in front of their pins,
+one at a time, while setup keeps 5 ps. The ring flops and the lockup latch
+stay at the head of chain 0.
+
+After the leakage recovery, a hold ECO on the routed database
+(``flow/hold_eco.tcl``) times hold on the flow's own extraction at SS, TT
+and FF in both modes and pads every endpoint under 8.5 ps, since that
+extraction read no class more than 8.0 ps over the sign-off's hold. Each pad
+is a buffer in front of the endpoint's pin, kept only while setup keeps 5 ps.
+The layout's cells are locked, the new buffers take sites that the fillers
+free, and only the nets on their pins are routed again. The stage fails if
+more than 400 endpoints are under the margin, or if hold or setup is negative
+after it. Where no endpoint is under the margin it leaves the layout as the
+leakage recovery wrote it.
 
 Data path
 ~~~~~~~~~

@@ -41,7 +41,7 @@ measure:
 # that a damaged view fails here. Conditions are clock and data slews in ps and output loads in fF.
 CHECKED_VIEWS ?= $(VIEWS)
 CHECK_VIEWS ?= build/checks/views
-CHECK_VIEWS_DB ?= $(FLOW)/leakage.odb
+CHECK_VIEWS_DB ?= $(FINAL_DB)
 CHECK_VIEWS_DEF ?= $(FLOW)/final/$(TOP).def
 CHECK_VIEWS_DESIGN ?= $(DESIGN_JSON)
 CHECK_VIEWS_STAGES ?= $(FLOW)/synth/stages

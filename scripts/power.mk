@@ -22,7 +22,7 @@ power-split:
 # corner alone, in both modes. Its tables are named after the sign-off folder, so that the classes of
 # several layouts can be set side by side: make hold-classes HOLD_TRACE_SIGNOFFS='build/signoff_full
 # build/signoff_compact' after a trace of each.
-HOLD_TRACE_DB ?= $(FLOW)/leakage.odb
+HOLD_TRACE_DB ?= $(FINAL_DB)
 HOLD_TRACE_CORNER ?= ff
 HOLD_TRACE_SPEF ?= $(POWER_SIGNOFF_OUT)/parasitics/$(shell echo $(HOLD_TRACE_CORNER) | tr a-z A-Z).spef
 HOLD_TRACE_OUT ?= build/checks/hold_trace
@@ -47,7 +47,7 @@ hold-classes:
 # Hold slack of each class of path at the sign-off's corners, on the sign-off's parasitics, the flow's
 # extraction and its global-route estimates, all under the sign-off's constraints. The functional mode
 # is also timed on the flow's extraction under the flow's own constraints, which leave scan_en free.
-HOLD_CORRELATION_DB ?= $(FLOW)/leakage.odb
+HOLD_CORRELATION_DB ?= $(FINAL_DB)
 HOLD_CORRELATION_SIGNOFF ?= $(POWER_SIGNOFF_OUT)
 HOLD_CORRELATION_CORNERS ?= ff tt
 HOLD_CORRELATION_COUNT ?= 20

@@ -88,7 +88,7 @@ name = "low_power_views_changed_arc"
 build = "python3 tests/faults/damage_view.py build/low_power/views/pricing_engine_ss.lib change-arc"
 command = "make low-power-check-views-liberty"
 says = "FAIL: liberty ss: req_valid setup_rise against clk"
-needs = ["build/low_power/flow/leakage.odb", "build/low_power/views/pricing_engine.spef", "build/low_power/views/pricing_engine_ss.lib",
+needs = ["build/low_power/flow/hold_eco.odb", "build/low_power/views/pricing_engine.spef", "build/low_power/views/pricing_engine_ss.lib",
   "build/low_power/views/pricing_engine_ff.lib"]
 
 [[fault]]
@@ -124,7 +124,7 @@ name = "low_power_views_misnamed_port"
 build = "python3 tests/faults/damage_view.py build/low_power/views/func.sdc rename-port"
 command = "make low-power-check-views-sdc"
 says = "FAIL: sdc: ./func.sdc read in sdc_views_func_ff.log with 1 warnings"
-needs = ["build/low_power/flow/leakage.odb", "build/low_power/views/pricing_engine.v", "build/low_power/views/pricing_engine.spef",
+needs = ["build/low_power/flow/hold_eco.odb", "build/low_power/views/pricing_engine.v", "build/low_power/views/pricing_engine.spef",
   "build/low_power/views/func.sdc", "build/low_power/views/shift.sdc"]
 
 # Quote hold check of the testbench on the derivative's copy
