@@ -204,25 +204,26 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 # A failing sign-off stops make before the checks, and make -k runs them all the same.
 .PHONY: signoff-command signoff-checks eco-signoff-command eco-signoff-checks
 
-# Release 1.0 is built and signed off first, then the ECO on its database, under its own configuration.
-# The 900 ps grade follows, from its own synthesis, and then its metal ECO on its final database.
-# The six configurations run in two streams side by side, each at the pinned thread counts: release 1.0,
-# its ECO and the compact derivative in one, and the 900 ps grade, its metal ECO and the low-power
-# revision in the other. The copies of the sources are made first, since both streams read them.
+# The six configurations run in two streams side by side, each at the pinned thread counts, and each
+# configuration after those whose layouts it reads. Release 1.0 comes first in one stream, then the ECO
+# on its database, the 900 ps grade, whose frozen pins and outline are release 1.0's, and its metal ECO
+# on its final database. The compact derivative comes first in the other, then the low-power revision,
+# whose frozen pins and outline are the derivative's. The copies of the sources are made first, since
+# both streams read them.
 SIGNOFF_STREAMS ?= 2
 SIGNOFF_KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),-k)
 
 signoff:
 	$(MAKE) eco-source fast-source metal-source compact-source
-	$(MAKE) -j $(SIGNOFF_STREAMS) --output-sync=line signoff-stream-970 signoff-stream-900
+	$(MAKE) -j $(SIGNOFF_STREAMS) --output-sync=line signoff-stream-released signoff-stream-compact
 
-.PHONY: signoff-stream-970 signoff-stream-900
-signoff-stream-970:
+.PHONY: signoff-stream-released signoff-stream-compact
+signoff-stream-released:
 	$(MAKE) $(SIGNOFF_KEEP_GOING) signoff-command signoff-checks eco-signoff-command eco-signoff-checks \
-	  compact-signoff-command compact-signoff-checks
+	  fast-signoff-command fast-signoff-checks metal-signoff-command metal-signoff-checks
 
-signoff-stream-900:
-	$(MAKE) $(SIGNOFF_KEEP_GOING) fast-signoff-command fast-signoff-checks metal-signoff-command metal-signoff-checks \
+signoff-stream-compact:
+	$(MAKE) $(SIGNOFF_KEEP_GOING) compact-signoff-command compact-signoff-checks \
 	  low-power-signoff-command low-power-signoff-checks
 
 signoff-command: $(FLOW)/final/$(TOP).gds views
