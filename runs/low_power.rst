@@ -104,9 +104,6 @@ Attempt 3: spare flops on gated clocks, hold margins by class
   undecided.
 
 Attempt 4: the final layout
-  Attempt 3 with the ports at the registers' 16.5 ps, drivers of more than
-  eight pins kept at their size, the root padded between its SS and FF
-  targets, and the top of the tree trimmed to SLVT in the leakage stage.
   Attempt 3 with the spare flops back on ``clk``, the root padded between
   its SS and FF targets, the top of the tree trimmed to SLVT in the leakage
   stage, drivers of more than eight pins kept at their size, the swaps of
@@ -122,6 +119,41 @@ Attempt 4: the final layout
   9,193. Full sign-off with ``--record``: 45.340 mW, the only failure the
   power goal, which is open. The layout before the last slew fix read one
   pin at 323.7 ps of slew.
+
+Hold ECO on the routed database
+-------------------------------
+
+``flow/hold_eco.tcl`` is the revision's last stage (``HOLD_ECO=1``), after
+the leakage recovery, and its database is the one that the views and checks
+read. It was added after the development sign-off, at commit ``26dc898``,
+and run three times on attempt 4's recovered database (the same file as that
+sign-off's, byte for byte), on 8 threads in the build and 4 in the trials:
+
+=====================  =========================================================
+run                    result
+=====================  =========================================================
+the revision, margin   0 endpoints under 8.5 ps on the flow's extraction (hold
+8.5 ps                 WNS 11.9 ps at FF in both modes, setup WNS 10.8 ps at
+                       SS); the database copied and the final DEF and netlist
+                       left byte for byte, in 21 s
+trial, margin 14 ps    6 endpoints under 14 ps, 2 scan hops
+                       (``lanes[0].u_lane.slots[2].context_register[54]``,
+                       11.9 ps) and 4 functional paths into
+                       ``u_recip.lead8`` and ``u_quote``; 6 buffers added, the
+                       84,087 cells of the layout kept in place, largest move of
+                       a new buffer 0.8 um, 9 nets routed again with 0
+                       violations, 15 fillers fewer; hold at FF from 11.9 to
+                       14.7 ps, setup 10.8 ps as before
+trial, margin 30 ps    21,556 endpoints under 30 ps, more than the 400 that the
+                       stage repairs; the stage failed with that message and
+                       wrote nothing
+=====================  =========================================================
+
+The first trial at 14 ps wrote a layout without its 4,815 decap cells,
+because the tool's filler removal takes them too. The component count of the
+DEF showed it, and the stage now removes the fillers by master name and
+checks that every cell of the layout is kept in place and that the only new
+cells are its buffers. The trial's ECO layout was not signed off.
 
 Sign-off and own checks
 -----------------------
@@ -218,7 +250,9 @@ What failed or was not checked
   more than 5 ps against the compact derivative's views (``quote_data[6]``
   out by up to 174 ps at SS), so the revision is no timing drop-in; the
   integration notes list the change by interface.
-- No hold ECO on the routed database was run as a stage of its own.
+- The hold ECO on the routed database found nothing to repair on the
+  revision's layout; its repair was exercised only on a trial margin, whose
+  layout was not signed off.
 - The clock tree trials' logic power and the global-route hold buffer counts
   of every trial were not compared; the trials were judged on clock power,
   latency, setup after repair and area.

@@ -143,6 +143,10 @@ low power, final, routed and          leakage       +10.8      0         +11.9  
 recovered
 low power, final, sign-off with       sign-off      +15.3      0         +11.6       0         0           11,642
 record (45.34 mW, goal open)
+low power, hold ECO on the final      hold ECO      +10.8      0         +11.9       not run   not run     not read
+database, nothing under 8.5 ps
+low power, hold ECO trial at a 14 ps  hold ECO      +10.8      0         +14.7       0         0 router    not read
+margin, 6 buffers (not signed off)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan
