@@ -209,7 +209,8 @@ $(FLOW)/route.png: $(FLOW)/route_picture.sum
 # on its database, the 900 ps grade, whose frozen pins and outline are release 1.0's, and its metal ECO
 # on its final database. The compact derivative comes first in the other, then the low-power revision,
 # whose frozen pins and outline are the derivative's. The copies of the sources are made first, since
-# both streams read them.
+# both streams read them. Each stream's make runs with -j1, because a make under the streams' job server
+# would start its goals out of order as soon as the other stream frees a slot.
 SIGNOFF_STREAMS ?= 2
 SIGNOFF_KEEP_GOING = $(if $(findstring k,$(firstword -$(MAKEFLAGS))),-k)
 
@@ -219,11 +220,11 @@ signoff:
 
 .PHONY: signoff-stream-released signoff-stream-compact
 signoff-stream-released:
-	$(MAKE) $(SIGNOFF_KEEP_GOING) signoff-command signoff-checks eco-signoff-command eco-signoff-checks \
+	$(MAKE) -j1 $(SIGNOFF_KEEP_GOING) signoff-command signoff-checks eco-signoff-command eco-signoff-checks \
 	  fast-signoff-command fast-signoff-checks metal-signoff-command metal-signoff-checks
 
 signoff-stream-compact:
-	$(MAKE) $(SIGNOFF_KEEP_GOING) compact-signoff-command compact-signoff-checks \
+	$(MAKE) -j1 $(SIGNOFF_KEEP_GOING) compact-signoff-command compact-signoff-checks \
 	  low-power-signoff-command low-power-signoff-checks
 
 signoff-command: $(FLOW)/final/$(TOP).gds views
