@@ -231,6 +231,55 @@ The hold at FF rose from +1.2 to +11.6 ps because the port paths keep
 revision's layout picture is ``runs/low_power_layout.png``, the
 derivative's ``runs/compact_layout.png``.
 
+Routed wire by class of net, from the final DEFs of release 1.0 and release
+1.4 (release run of ``6ec0e8d``) and of attempt 4, by ``make wire-classes``
+(``scripts/wire_classes.py``, the centre line of each net's routes; each net
+in the first class that fits: clock, spare cells, hold buffers, repair
+buffers, scan inputs, the rest):
+
+============  ==================  ==================  ==================
+class         release 1.0, um     release 1.4, um     revision, um
+============  ==================  ==================  ==================
+clock         31,850              38,512              34,304
+spare cells   0                   4,018               3,929
+hold buffers  46,100              70,558              29,787
+repair        140,753             150,119             151,615
+scan          52,630              50,918              69,857
+the rest      201,210             195,771             206,623
+all           472,543             509,896             496,115
+============  ==================  ==================  ==================
+
+The hold buffers' nets lost 40.8 mm. The scan class gained 18.9 mm because
+5,123 more of its nets reach a scan input with no hold buffer between, while
+its mean net fell from 8.0 to 6.1 um; the two classes together are 21.9 mm
+shorter. The totals equal the routing stages' figures.
+
+Worst hold of each port class by the sign-off, from release 1.4's release
+run and the revision's development sign-off, by ``make port-hold``
+(``scripts/port_hold.py``: the worst path into each endpoint, classed by its
+input port or output port, so an input port's paths that are not the worst
+into their endpoint are not seen), shift mode, in ps:
+
+==================  ================  ================  ================  ================
+class               release 1.4, FF   revision, FF      release 1.4, TT   revision, TT
+==================  ================  ================  ================  ================
+request in          26.3              38.2              44.7              65.9
+``req_ready`` out   91.9              96.9              131.5             134.4
+ticks in            17.5              30.6              30.7              57.0
+``quote_ready`` in  46.2              40.8              76.8              62.2
+quote out           53.2              59.9              82.9              85.5
+ring in             7.3               29.9              13.5              39.8
+ring out            81.8              87.5              120.7             127.5
+scan in             1.2               28.6              3.5               42.6
+scan out            64.7              60.8              96.3              88.9
+==================  ================  ================  ================  ================
+
+The functional mode gives the same figures but on the scan inputs, where
+release 1.4 reads 20.2 ps at FF and 33.4 ps at TT, and the revision 28.6 and
+42.6 ps. At SS every class of both has 14.2 ps or more. The script was seen to
+fail on a sign-off folder without its timing tables and on a table cut off
+among its hold rows, and the wire script on a DEF cut off before its nets.
+
 What failed or was not checked
 ------------------------------
 

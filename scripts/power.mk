@@ -14,7 +14,7 @@ POWER_SPLIT_OUT ?= build/checks/power_split
 
 power-split:
 	@mkdir -p $(POWER_SPLIT_OUT)
-	$(PYTHON) scripts/power_split.py --signoff $(POWER_SIGNOFF_OUT) --def $(POWER_DEF) --lef $(POWER_LEF) \
+	set -o pipefail; $(PYTHON) scripts/power_split.py --signoff $(POWER_SIGNOFF_OUT) --def $(POWER_DEF) --lef $(POWER_LEF) \
 	  $(if $(POWER_CONFIG),--config $(POWER_CONFIG)) --table $(POWER_SPLIT_OUT)/$(notdir $(POWER_SIGNOFF_OUT)).tsv \
 	  | tee $(POWER_SPLIT_OUT)/$(notdir $(POWER_SIGNOFF_OUT)).txt
 
@@ -40,7 +40,7 @@ hold-trace:
 
 hold-classes:
 	@mkdir -p $(HOLD_TRACE_OUT)
-	$(PYTHON) scripts/hold_classes.py $(foreach signoff,$(HOLD_TRACE_SIGNOFFS),--trace $(notdir $(signoff)) \
+	set -o pipefail; $(PYTHON) scripts/hold_classes.py $(foreach signoff,$(HOLD_TRACE_SIGNOFFS),--trace $(notdir $(signoff)) \
 	  $(HOLD_TRACE_OUT)/$(notdir $(signoff))_holds_$(HOLD_TRACE_CORNER).tsv $(HOLD_TRACE_OUT)/$(notdir $(signoff))_hops_$(HOLD_TRACE_CORNER).tsv \
 	  $(signoff)/power/instances.tsv) | tee $(HOLD_TRACE_OUT)/classes_$(HOLD_TRACE_CORNER).txt
 
@@ -90,3 +90,19 @@ hold-correlation:
 	done
 	$(PYTHON) scripts/hold_correlation.py --signoff $(HOLD_CORRELATION_SIGNOFF) --work $(HOLD_CORRELATION_WORK) \
 	  --corners $(HOLD_CORRELATION_CORNERS) --count $(HOLD_CORRELATION_COUNT) | tee $(HOLD_CORRELATION_WORK)/table.txt
+
+# Comparison of layouts: routed wire by class of net (scripts/wire_classes.py) on the final DEFs in
+# COMPARE_DEFS, and the worst hold of each port class (scripts/port_hold.py) in the sign-off folders in
+# COMPARE_SIGNOFFS, each given as LABEL=PATH.
+COMPARE_DEFS ?= layout=$(FLOW)/final/$(TOP).def
+COMPARE_SIGNOFFS ?= layout=$(SIGNOFF_OUT)
+COMPARE_OUT ?= build/checks/compare
+
+.PHONY: wire-classes port-hold
+wire-classes:
+	@mkdir -p $(COMPARE_OUT)
+	set -o pipefail; $(PYTHON) scripts/wire_classes.py $(foreach item,$(COMPARE_DEFS),--def '$(item)') | tee $(COMPARE_OUT)/wire_classes.txt
+
+port-hold:
+	@mkdir -p $(COMPARE_OUT)
+	set -o pipefail; $(PYTHON) scripts/port_hold.py $(foreach item,$(COMPARE_SIGNOFFS),--signoff '$(item)') | tee $(COMPARE_OUT)/port_hold.txt
