@@ -231,6 +231,33 @@ The hold at FF rose from +1.2 to +11.6 ps because the port paths keep
 revision's layout picture is ``runs/low_power_layout.png``, the
 derivative's ``runs/compact_layout.png``.
 
+The clock trees of release 1.0 and release 1.4 (release run of ``6ec0e8d``)
+and of attempt 4. The depth and the stage's wire are the clock tree stage's
+report of the tree it built, before the root pad (two buffers in the
+revision); the arrival ranges are the earliest and latest ``clk`` sinks of
+the layout measurements on the sign-off's parasitics with the derates off,
+and the rest are the sign-off's figures:
+
+=====================================  ==============  ==============  ==============
+figure                                 release 1.0     release 1.4     revision
+=====================================  ==============  ==============  ==============
+``clk`` buffers                        1,099           1,454           1,070
+``clk`` depth                          7 to 8          7 to 10         6 to 8
+``clk`` tree wire, clock tree stage    31,625 um       38,267 um       35,597 um
+clock wire, routed                     31,850 um       38,512 um       34,304 um
+mean ``clk`` arrival, SS / TT / FF     260.4 / 192.7   291.7 / 218.4   293.8 / 218.0
+                                       / 155.3 ps      / 177.8 ps      / 175.4 ps
+``clk`` sinks, SS                      201.5 to 284.1  227.5 to 313.6  173.4 to 320.4
+``clk`` sinks, FF                      124.3 to 171.1  131.9 to 194.4  103.2 to 193.2
+clock skew, sign-off                   28.3 ps         28.5 ps         39.3 ps
+register clock slew, TT                27.9 ps         24.0 ps         30.8 ps
+clock network power                    2.238 mW        2.945 mW        2.440 mW
+=====================================  ==============  ==============  ==============
+
+The revision's sinks spread wider at both corners: its earliest sinks come
+54 ps before release 1.4's at SS and its sign-off skew is 10.8 ps larger,
+while the mean stays within 2.4 ps of release 1.4's.
+
 Routed wire by class of net, from the final DEFs of release 1.0 and release
 1.4 (release run of ``6ec0e8d``) and of attempt 4, by ``make wire-classes``
 (``scripts/wire_classes.py``, the centre line of each net's routes; each net
