@@ -284,13 +284,16 @@ below is answered in that plan.
        corner's parasitics read alone, plus an allowance. Paths between
        registers keep 16.5 ps, set by the scan hops. Ports, the heads and
        tails of the scan chains and the lockup crossing keep at least 15 ps
-       (16.5 ps), timed in shift mode inside the repair, which can lower their
-       minimum port delays where their margin is larger. The endpoints that
-       the repair leaves under the margin get buffers in front of their pins,
-       one at a time, while setup keeps 5 ps. The ring flops and the lockup
-       latch stay at the head of chain 0.
-     - ``flow/route.tcl`` (``tighten_port_hold``, ``mend_hold``); run record
-       Hold correlation; ``slack`` in the revision's sign-off
+       (30.5 ps, their measured spread with the allowance), timed in shift
+       mode inside the repair, which can lower their minimum port delays
+       where their margin is larger. The endpoints that the repair leaves
+       under the margin get buffers in front of their pins, one at a time,
+       while setup keeps 5 ps. A hold ECO on the routed database pads what
+       the flow's extraction reads under 8.5 ps. The ring flops and the
+       lockup latch stay at the head of chain 0.
+     - ``flow/route.tcl`` (``tighten_port_hold``, ``mend_hold``);
+       ``flow/hold_eco.tcl``; run record Hold correlation; ``slack`` in the
+       revision's sign-off (+11.6 ps at FF, ``scan_in`` ports +28.6 ps)
    * - P2
      - A rebuilt clock tree moves the insertion delay that the chip is
        balanced to. If ``clk`` arrives earlier, ``req_ready`` and ``quote_*``
@@ -306,7 +309,8 @@ below is answered in that plan.
        as a timing change for the chip.
      - The layout measurements' latency check against 291.2 and 177.6 ps
        (planted fault ``low_power_measure_fast_clock``); ``scripts/compare_views.py``
-       against ``views/compact/``
+       against ``views/compact/``. Not met on the arcs: 1,398 of the 1,528
+       SS arcs moved by more than 5 ps, listed in the integration notes
    * - P3
      - A tree built from its own clusters with the gaters at their sinks can
        leave gated branches unbalanced, and that skew lands on the scan hops
@@ -317,8 +321,10 @@ below is answered in that plan.
        only if the skew at each corner and the hold buffer count at global
        route are no worse than release 1.4's.
      - The clock tree trials of the run record Low-power revision, on
-       skew, latency, setup and clock power; the hold buffers at global
-       route were compared for the final tree only
+       latency, setup and clock power; the hold buffers at global route were
+       compared for the final tree only. Not met on skew: the final tree's
+       sign-off skew is 39.3 ps against release 1.4's 28.5 ps, while its
+       hold buffers fell from 9,193 to 3,136
    * - P4
      - The 34.8 mW of macros was release 1.1's figure on a typical-only SRAM
        model. The ``[frozen]`` table did not hold the layers above M7 that
