@@ -33,7 +33,9 @@ puts [format "Hold ECO: %d endpoints under the margin of %.1f ps, hold WNS %.1f 
   [llength $ends] $margin [sta::worst_slack -min] [sta::worst_slack -max]]
 if {![llength $ends]} {
   puts "Hold ECO: nothing to repair, the layout stays as recovered"
+  # The copy keeps the recovered database's time, which make would read as older than the stage's sum.
   file copy -force $build/leakage.odb $build/hold_eco.odb
+  file mtime $build/hold_eco.odb [clock seconds]
   exit 0
 }
 if {[llength $ends] > $limit} {

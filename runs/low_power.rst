@@ -153,7 +153,19 @@ The first trial at 14 ps wrote a layout without its 4,815 decap cells,
 because the tool's filler removal takes them too. The component count of the
 DEF showed it, and the stage now removes the fillers by master name and
 checks that every cell of the layout is kept in place and that the only new
-cells are its buffers. The trial's ECO layout was not signed off.
+cells are its buffers.
+
+The trial's ECO layout at 14 ps, streamed to GDS, ran through ``signoff run
+--only placement,routing,drc,lvs,slack,electrical,equiv,frozen`` under a
+copy of the revision's configuration renamed for the trial
+(``build/trial_configs/low_power_eco14.toml``, not committed), and passed
+all eight checks: setup +15.3 ps at SS and hold +13.2 ps at FF, against
++11.6 ps on the revision's layout. The other checks were not run on it.
+
+The stage as first committed copied the recovered database with its time, so
+make read it as older than the stage's sum and ran the no-op stage again on
+each call (24 s, once more in the release run's own checks of the revision);
+the copy now takes the time of the run.
 
 Sign-off and own checks
 -----------------------
