@@ -1,6 +1,114 @@
 Releases
 ========
 
+Release run of commit d32025e
+-----------------------------
+
+Commit ``d32025e`` holds the six configurations of release 1.5: the five of
+release 1.4 and the low-power revision of the compact derivative (run record
+Low-power revision). Its release run built all six from a clean clone of
+that commit with an empty ``build/``, in a folder with the locked limits
+beside the clone, and signed off each with the own checks after it::
+
+    make -k signoff SIGNOFF_ARGS="--release -j 7"
+
+``-k`` lets the own checks of a configuration run after its sign-off fails,
+and ``-j 7`` gives each of the two sign-offs that can run at once 7 of the
+machine's 15 cores. The two streams of ``make signoff`` ran side by side on 8
+threads each: release 1.0, the ECO, the 900 ps base and its metal ECO in one,
+the compact derivative and the low-power revision in the other. The run
+started at 07:02:52 UTC on 2026-12-25 and ended after 14,729 s
+(245 minutes) with make's exit status 2, since the low-power
+revision's sign-off failed. Nothing else ran on the machine. The memory in
+use peaked at 32.5 GiB of 47 GiB at 07:24 UTC, while both streams were in
+their leakage stages. The machine was a new one, with the
+same versions of every tool as the tools notes list.
+
+The verdicts and the setup, hold, drop, power and cell figures of the table
+equal those recorded for the earlier builds of each layout: release 1.0, the
+ECO, the 900 ps base, its metal ECO and the compact derivative in release
+1.4's release run, and the low-power revision in its development sign-off
+(record Low-power revision). Every LEF and Liberty view that the run built
+equals the committed one byte for byte, the corrected views of releases 1.0
+to 1.3 among them, and the metal ECO's LEF equals release 1.0's. The run
+drew no layout picture into ``runs/``, and the clone's ``git status`` was
+clean after it. The metal ECO's goals read 0 cells added, removed, moved and
+resized. The revision's hold ECO found no endpoint under its margin of
+8.5 ps (hold WNS 11.9 ps at FF) and left its layout as recovered.
+
+===========================  ================  ================  ================  ================  ================  ================
+figure                       release 1.0       release 1.1 ECO   900 ps base       900 ps metal ECO  compact           low-power
+===========================  ================  ================  ================  ================  ================  ================
+verdict                      SIGNOFF PASS, 31  SIGNOFF PASS, 32  SIGNOFF PASS, 32  SIGNOFF PASS, 32  SIGNOFF PASS, 31  SIGNOFF FAIL, 31
+                             passed            passed            passed            passed            passed            passed, goals
+                                                                                                                       failed
+not applicable               frozen, antenna,  antenna, levels   antenna, levels   antenna, levels   frozen, antenna,  antenna, levels
+                             levels                                                                  levels
+setup, SS                    +18.8 ps          +18.8 ps          +15.9 ps          +15.9 ps          +18.6 ps          +15.3 ps
+hold, FF / TT / SS           +2.8 / +7.6 /     +2.8 / +7.7 /     +4.5 / +12.5 /    +4.7 / +12.5 /    +1.2 / +3.5 /     +11.6 / +22.1 /
+                             +13.3 ps          +14.1 ps          +28.5 ps          +28.5 ps          +14.2 ps          +35.4 ps
+IR drop, VDD / VSS           1.20% / 1.46%     1.20% / 1.46%     1.29% / 1.38%     1.29% / 1.38%     1.79% / 1.48%     1.78% / 1.48%
+power at the workload        44.8 mW           44.7 mW           48.7 mW           48.6 mW           45.9 mW           45.34 mW (at
+                                                                                                                       most 44.2)
+clock skew                   28.3 ps           28.4 ps           22.3 ps           22.3 ps           28.5 ps           39.3 ps
+synthesized cells            62,119            63,087            59,392            59,702            62,092            62,092
+placed cells                 76,423            76,687            77,886            77,886            79,601            75,246
+planted faults               11 of 11          11 of 11          12 of 12          8 of 8            13 of 13          14 of 14
+own checks                   reset 30, scan    the same          the same          the same          the same          the same,
+                             99, measure 6,                                                                            measure 8
+                             views 289, 289,
+                             14, 15, netlist
+                             equal
+===========================  ================  ================  ================  ================  ================  ================
+
+The verdict lines of the run's log, each once in the order that they came,
+and the
+revision's failed goal::
+
+    SIGNOFF PASS pricing_engine: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS pricing_engine_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS pricing_engine_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF FAIL pricing_engine_low_power (not signed off): 31 passed; failed: goals; not applicable: antenna, levels
+    SIGNOFF PASS pricing_engine_fast: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS pricing_engine_fast_metal: 32 passed; not applicable: antenna, levels
+
+    FAIL  goals        4 of 5 items passed, 0 s
+            fail power_mw: 45.34 (at most 44.2) [open: 45.34 mW at the workload ...]
+
+Each configuration judged ``lock`` in the run (3 items, 2 for the ECO and
+the metal ECO). The
+drop of the compact derivative and of the revision is judged at the worst pad
+set of the derivative's allowed positions, 12 pads a rail; the others' at the
+chip's feed of 20 bumps a rail. The revision's one failure is its power goal,
+45.34 against at most 44.2 mW, which is open in ``signoff/pending``, and
+which ``--release`` fails. Release 1.5 is therefore not declared.
+
+The sha256 of the route and final DEFs, the final netlists and the LEF and
+Liberty views of the six configurations from this run are in
+``runs/release_sums.txt``, written by ``scripts/release_sums.sh``, so that a
+later run can be compared with this one by ``sha256sum -c``. No such list was
+kept before, so this run is compared with the earlier ones only through the
+committed views and the recorded figures. ``scripts/release_sums.sh`` stops
+with an error where a file is missing, as it did on this run's build before
+the 900 ps base had its views.
+
+An earlier release run, of commit ``cc54c46``, started at 03:41:42 UTC on
+the machine before and was cut off after about three hours, while the metal
+ECO was being signed off, when that machine was shut down; its build went
+with it. Before it stopped it had given the same verdicts and figures as the
+table above for the other five configurations, and their route and final
+DEFs and netlists had equalled those of release 1.4's release run (the
+low-power revision's those of its development build). That comparison was
+made on that machine, and nothing of it is kept but this account. The only
+flow change from ``cc54c46`` to ``d32025e`` is the time that the hold ECO
+stage gives its no-op copy of the database.
+
+A clean clone of commit ``2780105``, which adds the sums' list and its script
+to ``d32025e``, ran ``.ci/run`` with an empty ``HOME``, the locked limits
+beside it and nothing else running, after the release run had ended. It
+exited with 0 after 510 s (8.5 minutes), under the 15 minutes allowed. The
+same CI of commit ``59a77b5`` took 393 s on the machine before.
+
 Release 1.4
 -----------
 

@@ -30,7 +30,10 @@ at the worst pad set, and the layout with the wider M8 and M9 mesh met it.
 The low-power revision of the compact derivative, in the record Low-power
 revision, keeps its outline and pins with a new clock tree, scan order, hold
 margins and downsizing. Its rows start with "low power". It misses its power
-goal (45.34 mW against 44.2 mW), which is open.
+goal (45.34 mW against 44.2 mW), which is open. The release run of commit
+``d32025e`` built all six configurations and gave SIGNOFF PASS for the five of
+release 1.4 and SIGNOFF FAIL for the revision on that goal alone (record
+Releases).
 
 Release 1.1 adds status counter 9 as an ECO on the release 1.0 database, in
 the record Release 1.1 ECO. Its rows give the ECO stage's own extraction, and
@@ -147,6 +150,10 @@ low power, hold ECO on the final      hold ECO      +10.8      0         +11.9  
 database, nothing under 8.5 ps
 low power, hold ECO trial at a 14 ps  hold ECO      +10.8      0         +14.7       0         0 router    not read
 margin, 6 buffers (not signed off)
+release run of d32025e (Releases),    sign-off      +18.6      0         +1.2        0         0           12,025
+PASS for five, compact's row
+release run of d32025e, low power     sign-off      +15.3      0         +11.6       0         0           11,642
+(45.34 mW, FAIL on the goal)
 ====================================  ============  =========  ========  ==========  ========  ==========  ===========
 
 The stage times of the last layout, on 8 threads: synthesis 10 s, floorplan

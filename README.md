@@ -13,7 +13,7 @@ macro on ASAP7 with about 60,000 synthesized cells and seven SRAM macros.
 
 Release 1.1 adds status counter 9, which counts quotes sent with
 `TERMS_ERROR`, as a functional ECO on the routed release 1.0 database. The
-pins do not move. The figures are from the release run of release 1.1
+pins do not move. The figures are from the release run of commit `d32025e`
 ([Releases](runs/release.rst)). You integrate it from `views/eco/` with the
 [integration notes](doc/integration.rst), section Release 1.1.
 
@@ -34,7 +34,7 @@ The 900 ps base has release 1.0's outline and pins, 1,664 spare cells and
 12,222 decap cells. Its metal ECO makes status counter 2 count only quotes
 sent with `PRICE_RANGE` or `YIELD_RANGE`. It takes one spare cell and changes
 five masks (M1, V1, M2, V2 and M3). The figures are from the release run of
-release 1.3 ([Releases](runs/release.rst)). You integrate it from
+commit `d32025e` ([Releases](runs/release.rst)). You integrate it from
 `views/fast_metal/` with the integration notes' section Release 1.3.
 
 | target | limit | base | metal ECO |
@@ -53,7 +53,7 @@ release 1.3 ([Releases](runs/release.rst)). You integrate it from
 The compact derivative is the 970 ps engine with the newest function
 (counters 9 and 2 of releases 1.1 and 1.3) on a die of 190.890 by 136.350
 um, 77.7% of release 1.0's ([Compact derivative](runs/compact.rst)). The
-figures are from the release run of release 1.4 ([Releases](runs/release.rst)).
+figures are from the release run of commit `d32025e` ([Releases](runs/release.rst)).
 You integrate it from `views/compact/` with the integration notes' section
 Compact derivative, which gives its allowed positions on the chip's pad grid.
 
@@ -71,12 +71,14 @@ Compact derivative, which gives its allowed positions on the chip's pad grid.
 
 The low-power revision is the compact derivative with a clock tree of fewer
 levels padded to the same mean latency, scan chains stitched along the tree's
-leaves, hold margins by class of path and cells sized down off the critical
-paths ([Low-power revision](runs/low_power.rst)). It keeps the derivative's
-outline, pins and grid. It misses its power goal, so it is not signed off and
-is open in `signoff/pending`. The figures are from its development sign-off
-at commit `3cfd22c`. Later commits add records and views, and gate one step of
-the leakage stage so that the released layouts stay as built.
+leaves, hold margins by class of path, cells sized down off the critical
+paths and a hold ECO on the routed database
+([Low-power revision](runs/low_power.rst)). It keeps the derivative's
+outline, pins and grid. It misses its power goal after four attempts, so it
+is not signed off: the release run of commit `d32025e` gave it SIGNOFF FAIL
+on that goal alone, with 31 checks passed, and the goal is open in
+`signoff/pending`. The figures are from that run, and equal those of the
+development build in its run record.
 
 | target | limit | measured |
 |---|---|---|
@@ -102,6 +104,18 @@ builds and signs off every configuration of that release.
 | 1.3 | `438e0a6` | the 900 ps base and its metal ECO of counter 2 |
 | 1.4 | `6ec0e8d` | the compact derivative |
 
+Release 1.5 is not declared, because its low-power revision is not signed
+off. The release run of commit `d32025e`, from a clean clone with the locked
+limits beside it and an empty `build/`, built all six configurations in two
+streams side by side and took 245 minutes. Releases 1.0, 1.1 and
+1.4, the 900 ps base and its metal ECO gave SIGNOFF PASS with their own
+checks passing, and every configuration judged `lock`. Their figures equal
+those of their releases, and every LEF and Liberty view that the run built
+equals the committed one. The sha256 of the run's DEFs, netlists and views
+are in `runs/release_sums.txt`, for the next run to be compared with. The
+commits after `d32025e` add that list and its script, and change documents
+and records only.
+
 The Liberty views of releases 1.0, 1.1 and 1.3 in `views/`, `views/eco/`,
 `views/fast/` and `views/fast_metal/` are replaced by views corrected where a
 timer reads them, at the load plus the output pin's own capacitance, as the
@@ -113,7 +127,7 @@ SS and 8.9 ps at FF on releases 1.0 and 1.1 (`scan_out[9]`), and by 16.9 and
 clock-pin arc moved. If you timed the chip with the released views, time it
 again: they were pessimistic for setup and optimistic for hold on the
 engine's outputs. The integration notes' section Errata gives the largest
-moves.
+moves. The release run rebuilt these views equal to the committed ones.
 
 ## Building and testing
 
@@ -123,6 +137,9 @@ moves.
 | `make synth floorplan place cts route leakage gds` | the flow stage by stage |
 | `make signoff` | every configuration from a clean build to GDS and views, with the full sign-off and the project's own checks, in two streams side by side |
 | `tb/run.sh` | the testbench runs alone, with their times |
+
+`.ci/run` on a clean clone of commit `2780105`, with an empty `HOME` and
+nothing else running, passed in 510 s ([Releases](runs/release.rst)).
 
 The other configurations' stages carry a prefix (`eco-`, `fast-`, `metal-`,
 `compact-`, `low-power-`), such as `make compact-views`. The Makefile also holds the drop
@@ -134,8 +151,8 @@ analyses, pictures and timing probes.
 - The drop of the full-size layouts assumes the chip's feed of 20 bumps a rail. With every other bump it is 1.91% on releases 1.0 and 1.1, 1.85% on release 1.2's 900 ps grade and 1.78% on release 1.3's base ([IR drop: feed margin](runs/ir_feed_margin.rst)).
 - At 970 ps the worst hold is +2.8 ps at FF on `scan_in[6]`, so the chip's scan routing must give the hold that the integration notes state. On the 900 ps base and its metal ECO it is +4.5 and +4.7 ps at FF in the shift mode, from `scan_in[0]` into the ring domain's first chain flop.
 - The compact derivative's worst hold is +1.2 ps at FF on that path, where the flow's own extraction read +4.9 ps. No repair was aimed at it.
-- The shared stage scripts changed for the low-power revision, with every new step off by default. No release run has rebuilt releases 1.0 to 1.4 since, so that they come out byte for byte is not yet shown.
-- The low-power revision draws 45.34 mW at the workload against its goal of 44.2 mW after four attempts, and 1,398 of the 1,528 arcs of its SS view moved by more than 5 ps against the compact derivative's, so it is no drop-in for the chip's timing. Release 1.5 is not declared.
+- The low-power revision draws 45.34 mW at the workload against its goal of 44.2 mW after four attempts; what is left is mostly in the clock pins of registers that the RTL leaves ungated, which this revision does not change. 1,398 of the 1,528 arcs of its SS view moved by more than 5 ps against the compact derivative's, so it is no drop-in for the chip's timing, and its sign-off clock skew is 39.3 ps against the derivative's 28.5 ps, which its plan's rule for a new tree does not allow. Release 1.5 is not declared.
+- The hold ECO on the routed database found nothing under its margin on the low-power layout. Its repair has run only on a trial margin, whose layout passed eight of the sign-off's checks and was not signed off in full.
 - Four mutants survive, each argued in the [verification notes](doc/verification.rst) to be invisible at the ports.
 - Four of release 1.1's new flops sit 58 to 76 um from their scan neighbours, because chains 4 and 13 to 15 have no flop near the counters. Its global routes overflow four gcell edges by a track, which the detailed router routed clean.
 - New wires beside release wires move some port timing, up to 24.8 ps of hold on `quote_ready` and 21.0 ps of clock to `ring_out_data[13]` at SS. The integration notes list them.
