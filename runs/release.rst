@@ -62,8 +62,7 @@ own checks                   reset 30, scan    the same          the same       
 ===========================  ================  ================  ================  ================  ================  ================
 
 The verdict lines of the run's log, each once in the order that they came,
-and the
-revision's failed goal::
+and the revision's failed goal::
 
     SIGNOFF PASS pricing_engine: 31 passed; not applicable: frozen, antenna, levels
     SIGNOFF PASS pricing_engine_compact: 31 passed; not applicable: frozen, antenna, levels
