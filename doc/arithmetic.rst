@@ -44,8 +44,9 @@ signed or unsigned integer ``X`` and ``k >= 1``. With ``q = floor(X / 2^k)`` and
 chapter is rounded this way at its destination width. Sums are exact unless a
 saturation is stated.
 
-``sat(X)`` is ``min(X, 2^40 - 1)``, and a step that saturates sets the
-overflow flag of its request or pass.
+``sat(X)`` is ``min(X, 2^40 - 1)``. A step whose ``X`` exceeds ``2^40 - 1``
+saturates and sets the overflow flag of its request or pass; a sum of exactly
+``2^40 - 1`` is exact and sets no flag.
 
 Reciprocal
 ----------

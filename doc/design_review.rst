@@ -48,9 +48,9 @@ Plan review
      - During a long main reset the ring node took table commands, lost all
        but one and executed the kept one after the reset.
      - high
-     - The main reset state crosses to ``ring_clk``. A command that arrives
-       while the main domain is in reset, or while the previous command is
-       pending, is refused with its own status.
+     - The main reset state crosses to ``ring_clk``. A table command that the
+       node decides while it sees the main reset, or while the previous
+       command is pending, is refused with its own status.
      - ``+test=resets`` holds a 5 us main reset across five commands, which are refused with status 3 and change nothing, and executes the first command after it
    * - 5
      - A four-phase handshake through two-flop synchronizers took six ring
@@ -99,7 +99,7 @@ Plan review
        against the goal of 12.
      - medium
      - ``LANES`` is 2 or 3, chosen by the synthesized cell count.
-     - ``+test=workload`` prints ``FIGURE cycles_per_quote`` (11.419); the first synthesis count chose ``LANES = 2`` (run record ``placement_trial``)
+     - ``+test=workload`` prints ``FIGURE cycles_per_quote`` (11.419, the mean over a 600-quote burst from an idle engine); the dispatcher's unit test sustains 11.54 cycles a request; the first synthesis count chose ``LANES = 2`` (run record ``placement_trial``)
    * - 11
      - A saturated sum rounded to 256 wrapped to 0 at 8.24, and a clean price
        below zero wrapped to a large price.

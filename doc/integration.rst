@@ -165,7 +165,11 @@ Scan
 
 The engine has 16 scan chains from ``scan_in`` to ``scan_out``, balanced within
 one flop. ``scan_en`` must be low in functional mode. Chip-level scan stitches
-the engines' chains in series or in parallel as its tester needs.
+the engines' chains in series or in parallel as its tester needs. In shift
+mode, drive ``clk`` and ``ring_clk`` from one test clock, with their edges
+aligned at the engine's pins: chain 0 runs from the ring domain's flops into
+the main domain's through a lockup latch, and the constraints time the two
+clocks with aligned edges and no exception between them.
 
 The engine's constraints let a scan input change as early as the mean clock
 arrival at the engine's registers, with a minimum input delay of 0 from there,

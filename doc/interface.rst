@@ -34,9 +34,10 @@ port                dir   width  edge   clock     use
 ==================  ====  =====  =====  ========  ==================================
 
 A transfer on the request or quote port takes place in a cycle where valid and
-ready are both high at the rising edge of ``clk``. Once ``quote_valid`` is high,
-it stays high and ``quote_data`` holds until the quote is transferred, unless a
-main reset closes the port. While ``quote_valid`` is low, ``quote_data`` carries
+ready are both high at the rising edge of ``clk``. ``req_valid`` may fall, and
+``req_data`` change, before a transfer. Once ``quote_valid`` is high, it stays
+high and ``quote_data`` holds until the quote is transferred, unless a main
+reset closes the port. While ``quote_valid`` is low, ``quote_data`` carries
 no quote and can change in any cycle. A tick is taken in every cycle where
 ``tick_valid`` is high, at most one in 1,024 cycles. In the RTL the scan outputs
 are tied low and the scan inputs are unused until the flow stitches the chains.
@@ -163,7 +164,8 @@ bits       field      meaning
 [3:0]      command    see the command table
 [7:4]      status     written by the executing node
 [15:8]     hops       decremented by each node while not zero
-[25:16]    address    bond, benchmark or counter index
+[25:16]    address    bond, benchmark or counter index; a benchmark command uses
+                      its low seven bits
 [31:26]               reserved
 =========  =========  ==================================================
 
@@ -177,7 +179,7 @@ first).
 command  name             payload  action
 =======  ===============  =======  ===================================================
 0        none             0        nothing
-1        terms write      4        write the 128-bit payload (least significant word first) to the terms entry
+1        terms write      4        write the 128-bit payload to the terms entry
 2        terms read       0        read the terms entry into the response
 3        benchmark write  2        write the 64-bit payload to the benchmark entry
 4        benchmark read   0        read the benchmark entry into the response
@@ -211,8 +213,10 @@ status  name       meaning
                    executed, and the host must send it again
 ======  =========  ================================================================
 
-A write counts as executed only when fetch reads done. The payload of a fetch
-is zero unless it reads done. The response of a write is zero.
+Payloads, written and returned, are least significant word first, and the
+response words that a read does not fill are zero. A write counts as executed
+only when fetch reads done. The payload of a fetch is zero unless it reads
+done. The response of a write is zero.
 
 The node decides on a frame four ``ring_clk`` cycles after its header arrives,
 when even the longest payload is in. While the main domain is out of reset, an
@@ -236,7 +240,8 @@ index  counts
 0      requests accepted at the request port
 1      quotes sent
 2      quotes sent with a status other than ``PRICED`` (900 ps grade
-       from release 1.3: ``PRICE_RANGE`` or ``YIELD_RANGE``)
+       from release 1.3, compact derivative and low-power revision:
+       ``PRICE_RANGE`` or ``YIELD_RANGE``)
 3      ticks received
 4      ticks solved and written
 5      ticks dropped because the tick queue was full
@@ -253,11 +258,12 @@ Counter 9 is a change of release 1.1. In release 1.0 it does not exist, and
 index 9 reads zero. In release 1.1, counter 2 counts every quote that counter 9
 counts, so the quotes sent as ``PRICED`` are counter 1 less counter 2.
 
-Counter 2 of the 900 ps grade is a change of release 1.3. It counts only the
-quotes sent with status ``PRICE_RANGE`` or ``YIELD_RANGE``, and a quote with
-status ``TERMS_ERROR`` is counted in counter 9 alone. The quotes sent as
-``PRICED`` are then counter 1 less counters 2 and 9. The 970 ps grade keeps
-release 1.1's counter 2.
+Counter 2 of the 900 ps grade is a change of release 1.3, and the compact
+derivative and the low-power revision have it too. It counts only the quotes
+sent with status ``PRICE_RANGE`` or ``YIELD_RANGE``, and a quote with status
+``TERMS_ERROR`` is counted in counter 9 alone. The quotes sent as ``PRICED``
+are then counter 1 less counters 2 and 9. Releases 1.0 and 1.1 of the 970 ps
+grade keep release 1.1's counter 2.
 
 Order on shared resources
 -------------------------
@@ -298,10 +304,14 @@ event                                                   ``clk`` edges
 ``rst_n`` falls to ``req_ready``, ``quote_valid`` low    at most 3
 ``rst_n`` falls to the logic in reset                    at most 4
 ``rst_n`` rises to the logic out of reset                at most 4
-``rst_n`` rises to ``req_ready`` high, a tick taken      at most 5
+``rst_n`` rises to ``req_ready`` high                    at most 5
+``rst_n`` rises to the first edge that takes a tick      5
 ======================================================  ======================
 
-The ring ports follow the same pattern on ``ring_clk``. Ports therefore close a
+A tick at edges 1 to 4 after ``rst_n`` rises is ignored. ``req_ready`` is high
+after the 5th edge, so a request transfers at the 6th at the earliest. The ring
+ports follow the same pattern on ``ring_clk``, and the ring input takes its
+first word at the 5th edge after ``ring_rst_n`` rises. Ports therefore close a
 cycle before their logic enters reset and open a cycle after it leaves.
 
 ``rst_n`` must stay low for at least 48 ``clk`` cycles (about 47 ns), which
@@ -309,9 +319,9 @@ lets the ring side see the main reset. ``ring_rst_n`` must stay low for at least
 4 ``ring_clk`` cycles. Both may be low at once, in any order.
 
 A main reset alone discards every request, tick and quote inside the engine,
-and clears the counters. The ring keeps forwarding. Commands that arrive while
-the ring side sees the main reset are refused, and a pending command reads
-aborted.
+and clears the counters. The ring keeps forwarding. Table commands that the node
+decides while it sees the main reset are refused (status 3), and a pending
+command reads aborted.
 
 A ring reset alone clears the ring node and its refused count. The main domain
 goes on pricing and solving. A command that the main domain has already taken

@@ -57,10 +57,10 @@ cycles a quote: 11.5 with two lanes, against the goal of 12, and 23 with one.
 61,571 cells, and one lane alone synthesizes to about 7,000 cells, so three
 lanes would give about 68,600. ``LANES`` is 2 (run record ``placement_trial``).
 
-A tick solve of a 64-period benchmark runs four iterations of about
-``4 (N/2 + 2) + 28`` cycles, about 660 cycles, inside the 1,024 cycles between
-ticks. While a tick is queued or solved, four slots are held for it, and the
-request rate falls to that of the remaining slots.
+A tick solve takes about ``280 + 8 N`` cycles from the tick port to the
+write-back, about 790 for a 64-period benchmark, inside the 1,024 cycles
+between ticks. While a tick is queued or solved, four slots are held for it,
+and the request rate falls to that of the remaining slots.
 
 Clocking
 --------
@@ -94,7 +94,7 @@ Modes
 mode       setting
 =========  ==========================================================================
 ``func``   ``clk`` at 970 ps, ``ring_clk`` at 10 ns, ``scan_en`` at 0
-``shift``  both clocks at 10 ns, ``scan_en`` at 1, 16 chains from ``scan_in`` to ``scan_out``
+``shift``  both clocks at 10 ns with aligned edges, ``scan_en`` at 1, 16 chains from ``scan_in`` to ``scan_out``
 =========  ==========================================================================
 
 Timing budgets
@@ -337,10 +337,10 @@ Compact derivative
 ------------------
 
 From release 1.4 the engine also comes as a compact derivative,
-``pricing_engine_compact``: the same function at the same 970 ps clock and
-with every other limit of this specification, on a smaller outline. It is
-built from the newest function (release 1.1's status counter 9 and release
-1.3's counter 2 are in its RTL) and implemented from synthesis on. Release
+``pricing_engine_compact``: the newest function at the same 970 ps clock and
+with every other limit of this specification, on a smaller outline. Release
+1.1's status counter 9 and release 1.3's counter 2 are in its RTL, and it is
+implemented from synthesis on. Release
 1.0, the 1.1 ECO, the 900 ps grade and its metal ECO are not changed by it.
 
 Outline

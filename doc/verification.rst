@@ -29,7 +29,12 @@ run                             what it covers
 ==============================  ================================================================
 ``+test=workload``              600 back-to-back twenty-coupon requests with no tick, which
                                 print ``FIGURE cycles_per_quote``, then ticks at the 1,024-cycle
-                                rate with requests; the activity for power
+                                rate with requests; the activity for power. The figure is the
+                                mean interval from the first to the last quote of the burst,
+                                from an idle engine. Its first eight quotes come from slots
+                                loaded within a few cycles, so it lies below the 11.5 cycles a
+                                quote that two lanes can sustain (Specification, Throughput and
+                                lane count)
 ``+test=random`` (3 seeds)      yields and spreads, both day counts, all frequencies, 1 to 255
                                 periods, with ring loads and counter reads during traffic
 ``+test=backpressure``          ``quote_ready`` low for 12,803 cycles with the store full and
@@ -125,9 +130,9 @@ description to the bench. The grade's sign-off configuration runs the bench,
 gate simulation, coverage and mutants at the same bars, and its own checks run
 on the grade's netlist, DEF and views, with ten planted faults of the own checks
 and the two bench faults of the ECO (``signoff/fast_faults.toml``). Its first
-full sign-off measured 11.419 cycles a quote (10.277 ns), 99.1% of lines and
-97.3% of branches, and caught 27 of 30 mutants and 19 of 20 in control logic.
-The survivors are the four above.
+full sign-off measured 11.419 cycles a quote (10.277 ns) as the workload
+burst's mean, 99.1% of lines and 97.3% of branches, and caught 27 of 30
+mutants and 19 of 20 in control logic. The survivors are the four above.
 
 Release 1.3 metal ECO
 ---------------------

@@ -23,10 +23,15 @@ pins do not move. The figures are from the release run of commit `d32025e`
 | hold at FF / TT / SS | slack >= 0 | +2.8 / +7.6 / +13.3 ps | +2.8 / +7.7 / +14.1 ps |
 | IR drop, VDD / VSS | 2% per rail | 1.20% / 1.46% | 1.20% / 1.46% |
 | outline | at most 33,510 um2, aspect 1.39 to 1.41 | 33,509.3 um2, 1.400 | the same |
-| throughput | at most 12 cycles a quote | 11.419 | 11.419 |
+| throughput | at most 12 cycles a quote | 11.419, 600-quote burst mean | the same |
 | cells | at most 100,000 | 62,119 synthesized | 63,087 synthesized, 76,687 placed |
 | ECO cells added, moved, removed | at most 1,936, 0, 0 | | 264, 0, 0 (424 nets rerouted) |
 | power at the workload | | 44.8 mW | 44.7 mW |
+
+The throughput in every table here is the workload's mean interval from the first
+to the last of 600 back-to-back quotes from an idle engine. Two lanes sustain
+11.5 cycles a quote at best, and the dispatcher's unit test sustains 11.54
+([Units](doc/units.rst), section Dispatcher and the solver's share).
 
 ## 900 ps grade, release 1.3
 
@@ -43,7 +48,7 @@ commit `d32025e` ([Releases](runs/release.rst)). You integrate it from
 | hold at FF / TT / SS | slack >= 0 | +4.5 / +12.5 / +28.5 ps | +4.7 / +12.5 / +28.5 ps |
 | IR drop, VDD / VSS | 2% per rail | 1.29% / 1.38% | 1.29% / 1.38% |
 | outline | at most 33,510 um2, aspect 1.39 to 1.41 | 33,509.3 um2, 1.400 | the same |
-| throughput | at most 12 cycles and 10.8 ns a quote | 11.419, 10.277 ns | the same |
+| throughput | at most 12 cycles and 10.8 ns a quote | 11.419, 10.277 ns, 600-quote burst mean | the same |
 | cells | at most 100,000 | 59,392 synthesized, 77,886 placed | the base's |
 | metal ECO cells added, removed, moved, resized | 0 each | | 0 (4 nets rerouted) |
 | power at the workload | | 48.7 mW | 48.6 mW |
@@ -63,7 +68,7 @@ Compact derivative, which gives its allowed positions on the chip's pad grid.
 | hold at FF / TT / SS | slack >= 0 | +1.2 / +3.5 / +14.2 ps |
 | IR drop at the worst pad set, VDD / VSS | 2% per rail | 1.79% / 1.48% |
 | outline | at most 26,300 um2, aspect 1.39 to 1.41 | 26,028 um2, 1.400 |
-| throughput | at most 12 cycles a quote | 11.419 |
+| throughput | at most 12 cycles a quote | 11.419, 600-quote burst mean |
 | cells | at most 100,000 | 62,092 synthesized, 79,601 placed |
 | power at the workload | | 45.9 mW |
 
@@ -87,7 +92,7 @@ development build in its run record.
 | IR drop at the worst pad set, VDD | 2% per rail | 1.78% |
 | outline | the compact derivative's | 26,028 um2, 1.400, frozen |
 | mean clk arrival at SS / FF | within 5 ps of 291.7 / 177.8 ps | 293.8 / 175.4 ps |
-| throughput | at most 12 cycles a quote | 11.419 |
+| throughput | at most 12 cycles a quote | 11.419, 600-quote burst mean |
 | cells | at most 100,000 | 62,092 synthesized, 75,246 placed |
 | power at the workload | at most 44.2 mW | 45.34 mW, open |
 
